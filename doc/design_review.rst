@@ -1,0 +1,166 @@
+=========================
+Kolding-FEU design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it step by step,
+reported only faults they could show with a failing case, and the plan was then
+corrected for each of them. A second review of the corrected plan, made the same
+way, found the cases S1 to S4.
+
+The table gives each finding with its severity, the fix and the test or run
+that covers it. Findings R1 to R12 are the serious ones of the first review, L1
+to L9 its lesser ones. Runs named +test= are runs of the top-level testbench.
+Runs marked planned belong to the physical design and have not been made yet.
+
++------+--------+------------------------------------+------------------------------------+----------------------+
+| No.  | Sev.   | Failing case                       | Fix                                | Covered by           |
++======+========+====================================+====================================+======================+
+| R1   | high   | A seed is a whole bin, so a tone   | Newton step only with P0 largest   | model/figures.py     |
+|      |        | can lie half a bin from it. At     | and curvature above P0/8,          | sweep over plus and  |
+|      |        | 0.46 bin the curvature is          | otherwise half a bin toward the    | minus half a bin,    |
+|      |        | positive, the clamped step points  | larger neighbour. The divider      | and +test=r1 (0.45   |
+|      |        | away, and the estimate ends on a   | never starts on a denominator that | and 0.5 bin, seeded  |
+|      |        | sidelobe, possibly flagged         | is not positive. Convergence needs | all-zero segment)    |
+|      |        | converged. About 11% of returns    | P0 largest. Gain 3/2 derived       |                      |
+|      |        | fail, and an all-zero segment      | (specification, section 5.5).      |                      |
+|      |        | divides 0 by 0.                    |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R2   | high   | With complex samples a static      | Signed-beat convention fixed.      | +test=r2 (static far |
+|      |        | target at 100 bins gives f_up =    | Range from half of down minus up,  | target, fast near    |
+|      |        | -100 and f_down = +100. Taking     | velocity from half the sum.        | target)              |
+|      |        | range from half the sum gives 0    |                                    |                      |
+|      |        | and velocity 100, which the        |                                    |                      |
+|      |        | Doppler gate rejects.              |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R3   | high   | The next pair's up seeds are legal | Seeds follow their segment's last  | +test=workload       |
+|      |        | while the current pair is still    | sample within 12,800 cycles and    | (seeds at the first  |
+|      |        | processing its up returns, and a   | belong to the most recent complete | and last edge of     |
+|      |        | table indexed by segment and slot  | segment of their kind. Two seed    | their window during  |
+|      |        | overwrites them.                   | sets, one per slot, freed when     | the previous pair)   |
+|      |        |                                    | their pair ends.                   |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R4   | high   | With the result port's ready       | The result port runs on credits,   | +test=backpressure   |
+|      |        | registered at the pin, the         | six of them, and the solver holds  | (pt_ready low,       |
+|      |        | partition sees it a cycle late and | six entries per beam, which covers | toggled and random,  |
+|      |        | presents the same result again     | the six-edge round trip.           | all eight beams)     |
+|      |        | after a transfer.                  |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R5   | medium | The zero bin measured at one       | The tone is rebuilt at the last    | model/figures.py     |
+|      |        | frequency was used with the tone   | pass's frequency with that pass's  | residual against     |
+|      |        | rebuilt one step later, which      | zero bin.                          | threshold, and       |
+|      |        | leaves a residual several dB above |                                    | +test=r5 (strong and |
+|      |        | the -34.8 dB of a rebuild at the   |                                    | weak return in one   |
+|      |        | measured frequency, at a 0.01-bin  |                                    | segment)             |
+|      |        | threshold.                         |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R6   | high   | A one-sample marker change leaves  | A bank is valid only after a full  | +test=errors (marker |
+|      |        | a bank with words from two pairs,  | error-free segment, a pair runs    | glitch, short seed   |
+|      |        | and the next down segment starts   | only when a valid up is directly   | set), and            |
+|      |        | processing on it. A seed count     | followed by a valid down, and a    | +test=resets (core   |
+|      |        | larger than the words sent hangs   | seed set closes at its count or at | reset at up-sample   |
+|      |        | the partition.                     | its window end.                    | 200)                 |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R7   | high   | With synchronous reset             | feu_reset_sync asserts             | +test=resets (ring   |
+|      |        | synchronizers, ring words just     | asynchronously and releases        | word and seed at the |
+|      |        | after the reset asserts are still  | synchronously, every core register | edge before and at   |
+|      |        | forwarded and words just after     | leaves reset at the same edge, and | the first accepting  |
+|      |        | release are dropped. Top stations  | the first accepting edge is        | edge, each reset     |
+|      |        | left reset before the partitions,  | specified.                         | alone in             |
+|      |        | so a seed taken in between was     |                                    | mid-traffic)         |
+|      |        | lost.                              |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R8   | high   | A clock gate whose enable resets   | Each clock gate's enable is forced | four-state Icarus    |
+|      |        | to idle gives its registers no     | on while its domain is in reset.   | simulation after     |
+|      |        | edge during reset, so their valid  |                                    | reset, and           |
+|      |        | bits stay unknown and reach        |                                    | +test=resets (reset  |
+|      |        | res_valid.                         |                                    | with every unit      |
+|      |        |                                    |                                    | idle)                |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R9   | high   | After a core reset alone the core  | The ring end of the configuration  | +test=resets         |
+|      |        | copy keeps its reset values while  | handshake comes out of either      | (non-default Doppler |
+|      |        | a ring read shows the written      | reset with a load pending.         | limit, each reset    |
+|      |        | ones. After a ring reset alone the |                                    | alone, records and   |
+|      |        | core copy keeps stale values.      |                                    | read-back checked)   |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R10  | high   | With stations allowed 25 ps either | Budget table with station and      | flat clock arrival   |
+|      |        | side, the latest sink reached 575  | central windows of 10 ps, measured | script at SS and FF  |
+|      |        | ps (604 ps derated) and the flat   | without derates at SS and FF. The  | (planned, not yet    |
+|      |        | skew 115 ps. The central flops had | worst sink is now 430 ps after     | run)                 |
+|      |        | no budget.                         | case S1.                           |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R11  | high   | A timing view written with a       | Views written without the driving  | flat timing script,  |
+|      |        | driving cell on the clock adds     | cell, station targets from the     | hold at FF with      |
+|      |        | about 25 ps to every arc, so       | routed partition's port-flop       | extracted parasitics |
+|      |        | stations are built late and flat   | arrivals, minimum input and output | across both levels   |
+|      |        | hold at the boundary fails by      | delays derived with 5 ps margin.   | (planned)            |
+|      |        | about 14 ps at FF while both       |                                    |                      |
+|      |        | levels pass alone.                 |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| R12  | medium | A 25 fF SRAM clock pin hung on a   | SRAM clock pins are sinks of the   | flat clock arrival   |
+|      |        | flop leaf after the tree adds      | same tree, each on its own leaf    | report at every SRAM |
+|      |        | about 42 ps to that leaf, more     | buffer, within 10 ps of the flops' | clock pin (planned)  |
+|      |        | than the partition skew budget,    | mean.                              |                      |
+|      |        | and brings hold buffers on 296     |                                    |                      |
+|      |        | SRAM inputs.                       |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L1   | low    | scan_en held constant in both      | scan_en is timed as an input in    | sign-off timing in   |
+|      |        | modes is never timed.              | shift.                             | mode shift (planned) |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L2   | low    | A ring write could change the      | The partition latches its          | +test=ring (write    |
+|      |        | configuration in the middle of a   | configuration at pair start.       | during a pair)       |
+|      |        | pair.                              |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L3   | low    | A status snapshot interrupted by a | The interrupted snapshot is        | +test=resets         |
+|      |        | reset can mix bits of two states.  | discarded and flagged in           |                      |
+|      |        |                                    | STATUS[2].                         |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L4   | low    | 16-bit residuals have no headroom  | Residuals saturate and are counted | +test=r5             |
+|      |        | after cancellation.                | in SATURATIONS_b.                  |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L5   | low    | Results carried no pair tag and no | Pair tag and last flag added to    | +test=backpressure   |
+|      |        | last flag, so the solver could not | the result word.                   |                      |
+|      |        | find a pair's end.                 |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L6   | low    | The matching rule depended on      | Order-free rule fixed in the       | +test=r2, and        |
+|      |        | arrival order.                     | specification, section 6.3.        | +test=workload       |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L7   | low    | The point FIFO and the partition   | FIFO of 32 records, outline        | +test=backpressure,  |
+|      |        | outline were under-sized.          | derived at 54% utilization.        | and floorplan check  |
+|      |        |                                    |                                    | in CI (planned)      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L8   | low    | The divider's quotient width       | Quotient set at 16 bits, 16 cycles | +test=workload       |
+|      |        | bounds the pass time.              | of the 34-cycle overhead.          | (FIGURE pass_cycles) |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| L9   | low    | M6 and M7 carry the power straps   | Straps capped at a fifth of the M6 | floorplan and grid   |
+|      |        | down from M8 and M9 and could      | and M7 tracks.                     | check in CI,         |
+|      |        | starve signal routing.             |                                    | sign-off grid and IR |
+|      |        |                                    |                                    | checks (planned)     |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| S1   | high   | With a clock insertion of about    | pt_* output flops and first input  | top's port timing at |
+|      |        | 520 ps, the point stream must      | flops budgeted at 350 to 360 ps,   | sign-off and flat    |
+|      |        | leave 470 ps after the clk port    | every other core sink at most 440  | timing script        |
+|      |        | edge, which is impossible within   | ps, both trees shortened, and port | (planned)            |
+|      |        | its 500 ps output budget. The same | setup and hold with insertion      |                      |
+|      |        | insertion needs about 500 ps of    | delay put in the budget table      |                      |
+|      |        | unbudgeted hold delay on the 227   | (specification, section 8).        |                      |
+|      |        | sample and seed inputs with a      |                                    |                      |
+|      |        | minimum input delay of 0.          |                                    |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| S2   | high   | Dropping a partly sent pair leaves | A pair is sent only after it has   | +test=backpressure   |
+|      |        | the pair solver without its last   | ended. Once its first result is    |                      |
+|      |        | result, so it hangs or pairs       | sent the rest are always sent, and |                      |
+|      |        | results of two chirp pairs.        | a newer pair is dropped whole      |                      |
+|      |        |                                    | while the send half is occupied.   |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| S3   | high   | The asynchronous assertion of a    | Two retiming flops after each      | +test=resets (edge   |
+|      |        | reset synchronizer's output        | feu_reset_sync. The added edges    | counts), and         |
+|      |        | reaches synchronous-reset flops    | are in the reset timing and the    | crossings check at   |
+|      |        | between edges and can corrupt a    | minimum lengths.                   | sign-off (flop       |
+|      |        | forwarded ring word.               |                                    | structure)           |
++------+--------+------------------------------------+------------------------------------+----------------------+
+| S4   | medium | A marker error in the segment      | An error segment never takes over  | r6_errors case in    |
+|      |        | after a valid down segment would   | a seed window. Seeds keep going to | +test=errors         |
+|      |        | take over that segment's seeds.    | the last complete segment while    |                      |
+|      |        |                                    | its window is open.                |                      |
++------+--------+------------------------------------+------------------------------------+----------------------+
