@@ -33,9 +33,20 @@
     ],
     "inc": ["rtl", "tb"],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_channel_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_core",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=r1",
+      "+test=r2",
+      "+test=r5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/feu_model.py",

@@ -1,0 +1,294 @@
+// ------------------------------------------------------------------
+// feu_update.v: bin powers, Newton step and convergence test
+// ------------------------------------------------------------------
+
+module feu_update (
+    clk,
+    reset,
+    zero_ready,
+    start,
+    zero_real,
+    zero_imag,
+    plus_real,
+    plus_imag,
+    minus_real,
+    minus_imag,
+    frequency,
+    threshold,
+    done,
+    converged,
+    frequency_next,
+    amplitude_real,
+    amplitude_imag,
+    amplitude
+);
+
+`include "feu_params.vh"
+
+localparam SQUARE_WIDTH    = 2 * BIN_WIDTH;
+localparam DIFF_WIDTH      = POWER_WIDTH + 2;
+localparam X_WIDTH         = POWER_WIDTH + 2;
+localparam DIVISOR_WIDTH   = POWER_WIDTH + 2;
+localparam REMAINDER_WIDTH = POWER_WIDTH + 4;
+
+input  wire                   clk;
+input  wire                   reset;
+input  wire                   zero_ready;
+input  wire                   start;
+// The powers use the accumulators scaled down by 2^9
+// verilator lint_off UNUSEDSIGNAL
+input  wire [ACC_WIDTH-1:0]   zero_real;
+input  wire [ACC_WIDTH-1:0]   zero_imag;
+input  wire [ACC_WIDTH-1:0]   plus_real;
+input  wire [ACC_WIDTH-1:0]   plus_imag;
+input  wire [ACC_WIDTH-1:0]   minus_real;
+input  wire [ACC_WIDTH-1:0]   minus_imag;
+// verilator lint_on UNUSEDSIGNAL
+input  wire [PHASE_WIDTH-1:0] frequency;
+input  wire [15:0]            threshold;
+output reg                    done;
+output reg                    converged;
+output reg  [PHASE_WIDTH-1:0] frequency_next;
+output reg  [BIN_WIDTH-1:0]   amplitude_real;
+output reg  [BIN_WIDTH-1:0]   amplitude_imag;
+output reg  [AMP_WIDTH-1:0]   amplitude;
+
+reg                          zero_operand_valid;
+reg                          plus_operand_valid;
+reg                          zero_square_valid;
+reg                          square_valid;
+reg                          power_valid;
+reg                          difference_valid;
+reg                          divide_busy;
+reg [3:0]                    divide_count;
+reg                          step_ready;
+reg                          step_valid;
+
+reg signed [SQUARE_WIDTH-1:0] square_shared_real;
+reg signed [SQUARE_WIDTH-1:0] square_shared_imag;
+reg signed [SQUARE_WIDTH-1:0] square_minus_real;
+reg signed [SQUARE_WIDTH-1:0] square_minus_imag;
+reg [POWER_WIDTH-1:0]        power_zero;
+reg [POWER_WIDTH-1:0]        power_plus;
+reg [POWER_WIDTH-1:0]        power_minus;
+reg signed [DIFF_WIDTH-1:0]  curvature;
+reg [X_WIDTH-1:0]            numerator;
+reg                          slope_positive;
+reg                          plus_larger;
+reg                          zero_over_plus;
+reg                          zero_over_minus;
+reg                          newton;
+reg                          use_divider;
+reg                          step_positive;
+reg [REMAINDER_WIDTH-1:0]    remainder;
+reg [DIVISOR_WIDTH-1:0]      divisor;
+reg [QUOTIENT_WIDTH-1:0]     quotient;
+reg [QUOTIENT_WIDTH-1:0]     step_size;
+reg                          step_sign;
+reg signed [BIN_WIDTH-1:0]   shared_real;
+reg signed [BIN_WIDTH-1:0]   shared_imag;
+reg [BIN_WIDTH-1:0]          abs_real;
+reg [BIN_WIDTH-1:0]          abs_imag;
+reg [BIN_WIDTH-1:0]          larger;
+reg [BIN_WIDTH-3:0]          smaller_quarter;
+
+wire signed [BIN_WIDTH-1:0]    bin_zero_real;
+wire signed [BIN_WIDTH-1:0]    bin_zero_imag;
+wire signed [BIN_WIDTH-1:0]    bin_plus_real;
+wire signed [BIN_WIDTH-1:0]    bin_plus_imag;
+wire signed [BIN_WIDTH-1:0]    bin_minus_real;
+wire signed [BIN_WIDTH-1:0]    bin_minus_imag;
+wire [X_WIDTH:0]               slope_forward;
+wire [X_WIDTH-1:0]             slope_backward;
+wire signed [DIFF_WIDTH-1:0]   curvature_next;
+wire signed [DIFF_WIDTH+2:0]   numerator_excess;
+wire                           newton_next;
+wire                           divider_start;
+wire [REMAINDER_WIDTH:0]       remainder_difference;
+wire                           quotient_bit;
+wire [QUOTIENT_WIDTH-1:0]      step_next;
+wire [PHASE_WIDTH-1:0]         step_offset;
+wire [BIN_WIDTH:0]             amplitude_sum;
+
+// Bins at the scale of the powers
+assign bin_zero_real  = zero_real[ACC_WIDTH-1:BIN_SHIFT];
+assign bin_zero_imag  = zero_imag[ACC_WIDTH-1:BIN_SHIFT];
+assign bin_plus_real  = plus_real[ACC_WIDTH-1:BIN_SHIFT];
+assign bin_plus_imag  = plus_imag[ACC_WIDTH-1:BIN_SHIFT];
+assign bin_minus_real = minus_real[ACC_WIDTH-1:BIN_SHIFT];
+assign bin_minus_imag = minus_imag[ACC_WIDTH-1:BIN_SHIFT];
+
+// Stage control
+always @(posedge clk) begin
+    if (reset) begin
+        zero_operand_valid <= 1'b0;
+        plus_operand_valid <= 1'b0;
+        zero_square_valid  <= 1'b0;
+        square_valid       <= 1'b0;
+        power_valid        <= 1'b0;
+        difference_valid   <= 1'b0;
+        divide_busy        <= 1'b0;
+        divide_count       <= 4'd0;
+        step_ready         <= 1'b0;
+        step_valid         <= 1'b0;
+        done               <= 1'b0;
+    end else begin
+        zero_operand_valid <= zero_ready;
+        plus_operand_valid <= start;
+        zero_square_valid  <= zero_operand_valid;
+        square_valid       <= plus_operand_valid;
+        power_valid        <= square_valid;
+        difference_valid   <= power_valid;
+        if (difference_valid & divider_start) begin
+            divide_busy  <= 1'b1;
+            divide_count <= 4'd0;
+        end else if (divide_busy) begin
+            divide_busy  <= divide_count != 4'd15;
+            divide_count <= divide_count + 4'd1;
+        end
+        step_ready         <= (difference_valid & ~divider_start) | (divide_busy & (divide_count == 4'd15));
+        step_valid         <= step_ready;
+        done               <= step_valid;
+    end
+end
+
+// Squares. The zero bin is complete two cycles before the half bins, and
+// one pair of squarers serves it first and the plus bin later, from its
+// own operand register.
+always @(posedge clk) begin
+    if (zero_ready | start) begin
+        shared_real <= start ? bin_plus_real : bin_zero_real;
+        shared_imag <= start ? bin_plus_imag : bin_zero_imag;
+    end
+end
+
+always @(posedge clk) begin
+    if (zero_operand_valid | plus_operand_valid) begin
+        square_shared_real <= shared_real * shared_real;
+        square_shared_imag <= shared_imag * shared_imag;
+    end
+end
+
+always @(posedge clk) begin
+    if (start) begin
+        square_minus_real <= bin_minus_real * bin_minus_real;
+        square_minus_imag <= bin_minus_imag * bin_minus_imag;
+    end
+end
+
+always @(posedge clk) begin
+    if (zero_ready) begin
+        amplitude_real <= bin_zero_real;
+        amplitude_imag <= bin_zero_imag;
+    end
+end
+
+// Powers
+always @(posedge clk) begin
+    if (zero_square_valid)
+        power_zero <= square_shared_real[POWER_WIDTH-1:0] + square_shared_imag[POWER_WIDTH-1:0];
+end
+
+always @(posedge clk) begin
+    if (square_valid) begin
+        power_plus  <= square_shared_real[POWER_WIDTH-1:0] + square_shared_imag[POWER_WIDTH-1:0];
+        power_minus <= square_minus_real[POWER_WIDTH-1:0] + square_minus_imag[POWER_WIDTH-1:0];
+    end
+end
+
+// Slope and curvature. X = 3 * abs(N) is selected from both signs of
+// 3 * N, which keeps one carry chain in the stage.
+assign slope_forward  = {3'b000, power_plus} + {2'b00, power_plus, 1'b0} - {3'b000, power_minus} - {2'b00, power_minus, 1'b0};
+assign slope_backward = {2'b00, power_minus} + {1'b0, power_minus, 1'b0} - {2'b00, power_plus} - {1'b0, power_plus, 1'b0};
+assign curvature_next = $signed({1'b0, power_zero, 1'b0}) - $signed({2'b00, power_plus}) - $signed({2'b00, power_minus});
+
+always @(posedge clk) begin
+    if (power_valid) begin
+        curvature       <= curvature_next;
+        slope_positive  <= ~slope_forward[X_WIDTH];
+        numerator       <= slope_forward[X_WIDTH] ? slope_backward : slope_forward[X_WIDTH-1:0];
+        plus_larger     <= power_plus > power_minus;
+        zero_over_plus  <= power_zero >= power_plus;
+        zero_over_minus <= power_zero >= power_minus;
+    end
+end
+
+// Newton condition and divider operands
+assign numerator_excess = $signed({3'b000, numerator}) - $signed({curvature, 2'b00});
+assign newton_next = zero_over_plus & zero_over_minus & (curvature > $signed({5'b00000, power_zero[POWER_WIDTH-1:3]}));
+assign divider_start = newton_next & numerator_excess[DIFF_WIDTH+2];
+
+always @(posedge clk) begin
+    if (difference_valid) begin
+        newton        <= newton_next;
+        use_divider   <= divider_start;
+        step_positive <= newton_next ? slope_positive : plus_larger;
+    end
+end
+
+// Radix-2 divider, floor(X * 2^14 / D) with X = 3 * abs(N)
+assign remainder_difference = {1'b0, remainder} - {2'b00, divisor, 1'b0};
+assign quotient_bit = ~remainder_difference[REMAINDER_WIDTH];
+
+always @(posedge clk) begin
+    if (difference_valid & divider_start) begin
+        remainder <= {2'b00, numerator};
+        divisor   <= curvature[DIVISOR_WIDTH-1:0];
+    end else if (divide_busy) begin
+        if (quotient_bit)
+            remainder <= {remainder_difference[REMAINDER_WIDTH-2:0], 1'b0};
+        else
+            remainder <= {remainder[REMAINDER_WIDTH-2:0], 1'b0};
+        quotient <= {quotient[QUOTIENT_WIDTH-2:0], quotient_bit};
+    end
+end
+
+// Step and convergence
+assign step_next = use_divider ? {1'b0, quotient[QUOTIENT_WIDTH-1:1]} : 16'h8000;
+
+always @(posedge clk) begin
+    if (step_ready) begin
+        step_size <= step_next;
+        step_sign <= step_positive;
+        converged <= newton & (step_next < threshold);
+    end
+end
+
+assign step_offset = {{(PHASE_WIDTH-QUOTIENT_WIDTH-7){1'b0}}, step_size, 7'd0};
+
+always @(posedge clk) begin
+    if (step_valid) begin
+        if (step_sign)
+            frequency_next <= frequency + step_offset;
+        else
+            frequency_next <= frequency - step_offset;
+    end
+end
+
+// Amplitude
+always @(posedge clk) begin
+    if (zero_square_valid) begin
+        abs_real <= amplitude_real[BIN_WIDTH-1] ? -amplitude_real : amplitude_real;
+        abs_imag <= amplitude_imag[BIN_WIDTH-1] ? -amplitude_imag : amplitude_imag;
+    end
+end
+
+always @(posedge clk) begin
+    if (square_valid) begin
+        larger          <= (abs_real > abs_imag) ? abs_real : abs_imag;
+        smaller_quarter <= (abs_real > abs_imag) ? abs_imag[BIN_WIDTH-1:2] : abs_real[BIN_WIDTH-1:2];
+    end
+end
+
+assign amplitude_sum = {1'b0, larger} + {3'b000, smaller_quarter};
+
+always @(posedge clk) begin
+    if (power_valid) begin
+        if (amplitude_sum > 18'd65535)
+            amplitude <= 16'hFFFF;
+        else
+            amplitude <= amplitude_sum[AMP_WIDTH-1:0];
+    end
+end
+
+endmodule
