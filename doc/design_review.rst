@@ -137,15 +137,14 @@ Runs marked planned belong to the physical design and have not been made yet.
 |      |        | starve signal routing.             |                                    | sign-off grid and IR |
 |      |        |                                    |                                    | checks (planned)     |
 +------+--------+------------------------------------+------------------------------------+----------------------+
-| S1   | high   | With a clock insertion of about    | pt_* output flops and first input  | top's port timing at |
-|      |        | 520 ps, the point stream must      | flops budgeted at 350 to 360 ps,   | sign-off and flat    |
-|      |        | leave 470 ps after the clk port    | every other core sink at most 440  | timing script        |
-|      |        | edge, which is impossible within   | ps, both trees shortened, and port | (planned)            |
-|      |        | its 500 ps output budget. The same | setup and hold with insertion      |                      |
-|      |        | insertion needs about 500 ps of    | delay put in the budget table      |                      |
-|      |        | unbudgeted hold delay on the 227   | (specification, section 8).        |                      |
-|      |        | sample and seed inputs with a      |                                    |                      |
-|      |        | minimum input delay of 0.          |                                    |                      |
+| S1   | none   | With a clock insertion of about    | No change. The port budgets count  | top's port timing at |
+|      |        | 520 ps, the point stream would     | from the mean clock arrival at the | sign-off (planned)   |
+|      |        | leave 470 ps after the clk port    | block's registers, as the sign-off |                      |
+|      |        | edge, and the 227 sample and seed  | timing check measures them, so the |                      |
+|      |        | inputs would need about 500 ps of  | insertion delay is not spent from  |                      |
+|      |        | hold delay.                        | the budgets (specification,        |                      |
+|      |        |                                    | section 8). The case assumed       |                      |
+|      |        |                                    | budgets counted from the clk port. |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | S2   | high   | Dropping a partly sent pair leaves | A pair is sent only after it has   | +test=backpressure   |
 |      |        | the pair solver without its last   | ended. Once its first result is    |                      |

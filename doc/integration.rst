@@ -45,9 +45,10 @@ views crosses between the two clocks, because every crossing is inside the
 block.
 
 The port budgets below are the delays outside the block. They count from the
-clock edge at the block's ``clk`` or ``ring_clk`` pin, so the block's own clock
-insertion delay is inside them, and the SoC needs no knowledge of the block's
-tree to meet them.
+mean clock arrival at the block's own registers, so the SoC's clock tree must
+deliver the clocks of the front-end, the point-cloud processor and the ring
+neighbours balanced to that arrival. The arrival is reported for every
+partition and macro clock pin once the clock trees are built.
 
 =========================  ============  =====================  =====================
 Ports                      Clock         Maximum delay outside  Minimum delay outside

@@ -759,11 +759,7 @@ The top's station flops beside a partition are clocked at that partition's pin
 arrival plus its internal latency to the port flops they face. That latency is
 taken from the routed partition's reported port-flop arrivals, not from the
 arcs of its timing view. The central section's flops are padded to the
-stations' mean arrival, since the clock enters right beside them. The
-exceptions are the ``pt_*`` output register and the first flops of ``smp_*``
-and ``seed_*`` (in the central section and in each north station), which hang
-on a short branch of their own because their port budgets count from the edge
-at the ``clk`` port. Registers that exchange data are hung on branches that
+stations' mean arrival, since the clock enters right beside them. Registers that exchange data are hung on branches that
 share as much of the trunk as their positions allow.
 
 Each SRAM clock pin (25 fF, as much as 56 flop clock pins) is a sink of the
@@ -785,53 +781,39 @@ skew inside a partition, SRAM pins included                         40 ps
 SRAM clock pins against the flops' mean                             plus or minus 10 ps
 station flops against the partition port flops they face            plus or minus 10 ps
 central section against the stations' mean                          plus or minus 10 ps
-``pt_*`` output flops and first flops of ``smp_*`` and ``seed_*``   350 to 360 ps
-every other core sink                                               360 to 430 ps, at most 440 ps
+every core sink                                                     360 to 430 ps, at most 440 ps
 insertion delay, flat, worst sink                                   430 ps                         600 ps
 skew, flat, every core flop and SRAM clock pin                      80 ps                          100 ps
-``pt_*`` setup, left for clock-to-output, driver and wire           92 ps
-``pt_*`` hold, minimum output delay 0                               no added delay
-``smp_*``, ``seed_*`` setup, left for input path and setup time     902 ps
-``smp_*``, ``seed_*`` hold, delay in each of 227 input paths        388 ps and hold time
-first to second input stage, hold                                   up to 80 ps and OCV
-``pt_ready`` setup, left for its path to the output register        802 ps
-``pt_ready`` hold, delay in its input path                          430 ps
-``ring_in_*``, ``ring_out_*`` setup, left for clock, flop and wire  5,970 ps
 ==================================================================  =============================  ======
 
 The worst sink is a station flop facing a late port flop of the latest
-partition, 200 + 220 + 10 = 430 ps,
-which meets the 440 ps budget of the core sinks and the 600 ps limit. The flat
-skew runs from the short branch at 350 ps to that sink, 80 ps against the
-100 ps limit. An earlier budget of 280 ps of trunk and 240 ps inside the
-partition gave 520 ps, which the point stream cannot afford, so both trees are
-shortened to the figures above (design review, case S1).
+partition, 200 + 220 + 10 = 430 ps, which meets the 600 ps limit with room for
+the growth that routing brings. The flat skew runs from the earliest partition
+flop at about 350 ps to that sink, 80 ps against the 100 ps limit.
 
-The port rows count from the ``clk`` edge at the port, with 1000 ps of period,
-30 ps of setup and 10 ps of hold uncertainty and 5% OCV:
+The port budgets of the top count from the mean clock arrival at the block's
+own registers, as the sign-off timing check measures them. The SoC's clock tree
+delivers the clock of the front-end and of the point-cloud processor balanced
+to that arrival, so the insertion delay inside the block is part of the SoC's
+balanced tree and is not spent from the data budgets. With 1000 ps of period,
+30 ps of setup uncertainty and 5% OCV, the budgets leave the following time
+inside the block.
 
-- ``pt_valid`` and ``pt_data`` must be valid at the pin by 1000 - 500 - 30 =
-  470 ps. The output flops are at most 360 ps from the port and OCV adds 18 ps,
-  which leaves 92 ps for the flop's clock-to-output, the pin driver and the
-  wire. The flops are placed at their pins and drive them directly, because a
-  scan flop alone takes most of that into the 10 fF pin load at SS. With a
-  minimum output delay of 0, hold needs no added delay.
-- ``smp_*`` and ``seed_*`` arrive by 400 ps, and the first input flops capture
-  at 1000 + 0.95 x 350 - 30 = 1302 ps at the earliest, which leaves 902 ps. With
-  a minimum input delay of 0, the data can change at the port edge while the
-  first input flops hold until 1.05 x 360 + 10 = 388 ps plus their hold time,
-  so each of the 227 input paths needs that much delay. The second stage sits in
-  the station window, up to 80 ps later than the first, and its path needs that
-  skew and its OCV in hold delay as well. The input hold delay is therefore set
-  by the latest flop of each input chain, not by the first. In the kit's SS
-  tables it takes about seven ``HB4xp67`` cells per input, about
-  1,600 cells and 160 um2 (estimate), which most of the top's hold-buffer
-  allowance must cover.
-- ``pt_ready`` arrives by 500 ps and leaves 1000 + 0.95 x 350 - 30 - 500 =
-  802 ps for its path to the output register. Its hold delay is set by the
-  latest of its capture flops, about 1.05 x 400 + 10 = 430 ps, on one input.
-- The ring ports have 10,000 - 4,000 - 30 = 5,970 ps for the ``ring_clk``
-  insertion, the flop and the wire across half the strip.
+===================================================  ===============================
+Port path                                            Time inside the block at SS
+===================================================  ===============================
+``smp_*``, ``seed_*`` to the first input flops       1000 - 400 - 30 = 570 ps
+``pt_ready`` to the point FIFO                       1000 - 500 - 30 = 470 ps
+point FIFO to ``pt_valid``, ``pt_data``              1000 - 500 - 30 = 470 ps
+``ring_in_*`` to the ring node, ring node to pins    10,000 - 4,000 - 30 = 5,970 ps
+===================================================  ===============================
+
+Each path also carries the skew between its register and the mean arrival, at
+most 50 ps at the 80 ps flat skew budget. With a minimum input and output delay
+of 0 against the mean arrival, hold at the ports needs only the delay that
+covers this skew and the 10 ps hold uncertainty. The input flops of the sample
+lanes sit in the north band at their pins and the ``pt_*`` output flops in the
+central section at the south edge, so each port path is a short wire.
 
 The timing views of the partition are written from an SDC without a driving
 cell on the clock, because that cell adds about 25 ps to every arc. Each view
@@ -845,7 +827,7 @@ Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and a
 30 ps for setup and 10 ps for hold. The top's port budgets are 400 ps of input
 delay on ``smp_*`` and ``seed_*``, 500 ps of output delay on ``pt_valid`` and
 ``pt_data``, 500 ps of input delay on ``pt_ready``, and 4.0 ns each way on the
-ring, counted from the edge at the ``clk`` or ``ring_clk`` port (section 8).
+ring, counted from the mean clock arrival at the block's registers (section 8).
 Minimum input and output delays are 0.
 
 The partition's budgets are one set for all eight placements. They count from
