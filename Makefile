@@ -15,6 +15,7 @@ all: top
 
 include flow/feu_channel.mk
 include flow/kolding_feu.mk
+include flow/ci.mk
 
 # ------------------------------------------------------------------------
 # Reference model

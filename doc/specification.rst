@@ -326,8 +326,14 @@ following rules then apply:
   the window ends, whichever comes first. A half that closes short, with fewer
   entries than declared or with no word at all, counts once in
   ``sts_seed_misses`` and is never waited on.
+- The first word that reaches an open half declares its count, even when that
+  word is itself surplus. A word with count 0 closes the half only when it is
+  the first word; a later one is an ordinary word whose count is ignored.
+- A word that reaches a closed half while its window is still open is counted
+  once in ``sts_seed_misses``.
 - Seeds of a segment that is later discarded are dropped with the set and not
-  counted again.
+  counted again. The half still closes at its count or its window end, and a
+  short close still counts once.
 - A set is freed when its pair's processing ends. A freed half stays closed
   until the next complete segment of its kind in that slot.
 

@@ -51,3 +51,72 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "raw resets enter asynchronously and reach only the reset synchronizers"
+
+# ------------------------------------------------------------------------
+# Port budgets that the locked limits leave out
+# ------------------------------------------------------------------------
+
+# Clocks, resets, scan, and every port in shift mode
+[[timing.port]]
+name   = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.4]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["scan_en"]
+modes    = ["shift"]
+input_ns = [0.0, 0.4]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["smp_*", "seed_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.4]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["pt_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["pt_valid", "pt_data*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.5]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["ring_in_*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["ring_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff   = 10
