@@ -35,3 +35,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and the four chains are stitched after placement"
+
+# ------------------------------------------------------------------------
+# Port budgets, one set for all eight placements
+# ------------------------------------------------------------------------
+
+# 550 ps outside the partition each way. The minimum input delay is the
+# fastest station clock-to-output less the window and margin, the minimum
+# output delay minus the slowest station hold time, the window and margin.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.009, 0.55]
+output_ns = [-0.043, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------------
+# settings.tcl: channel partition floorplan and flow settings
+# ------------------------------------------------------------------------
+
+set design        feu_channel
+set build_dir     [expr {[info exists ::env(CHANNEL_BUILD)] ? $::env(CHANNEL_BUILD) : "build/feu_channel"}]
+set thread_count  8
+set func_sdc      constraints/feu_channel_func.sdc
+
+# ------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------
+
+set target_utilization  0.54
+set growth_low          0.08
+set growth_high         0.24
+set aspect_ratio        2.0
+set core_margin         1.08
+set width_grid          0.432
+set height_grid         2.16
+
+set sram_master         fakeram_256x64
+set sram_halo           2.16
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------
+
+set pin_layer           M5
+set pin_pitch           0.288
+set pin_width           0.024
+set pin_length          0.240
+set group_gap           1.44
+set port_flop_reach     10.0
+
+set north_groups {
+    configuration {cfg_threshold cfg_max_passes}
+    samples       {smp_valid smp_up smp_data}
+    clock         {clk rst_n}
+    seeds         {seed_valid seed_data}
+    scan          {scan_en scan_in scan_out}
+}
+set south_groups {
+    results       {res_valid res_data res_credit}
+    status        {sts_pair_cycles sts_pass_cycles sts_pairs sts_discards sts_seed_misses sts_drops sts_saturations sts_unconverged}
+}
+
+# ------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------
+
+set rail_width          0.018
+set rail_pitch          0.54
+set strap_layer         M5
+set strap_width         0.12
+set strap_spacing       0.072
+set strap_pitch         4.32
+set strap_offset        1.08
+
+# ------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------
+
+set chain_count         4
+set scan_flop_pattern   {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$}
+
+# ------------------------------------------------------------------------
+# Placement and timing
+# ------------------------------------------------------------------------
+
+set signal_layers       M2-M5
+set clock_layers        M4-M5
+set top_routing_layer   M5
+set place_density       0.55
+set clock_latency       240
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ------------------------------------------------------------------------
+# Shared procedures
+# ------------------------------------------------------------------------
+
+# Scan twin of a plain flop master, or "" for any other master
+proc scan_master_name {master_name} {
+    global scan_flop_pattern
+    if {![regexp $scan_flop_pattern $master_name -> size flavour]} {
+        return ""
+    }
+    return SDFHx${size}_ASAP7_75t_$flavour
+}
+
+# Ports of a group, in the order of its names and buses in bit order
+proc group_ports {block names} {
+    set found {}
+    foreach bterm [$block getBTerms] {
+        regexp {^([^\[]+)(?:\[(\d+)\])?$} [$bterm getName] -> base bit
+        set rank [lsearch -exact $names $base]
+        if {$rank >= 0} {
+            lappend found [list $rank [expr {$bit eq "" ? 0 : $bit}] $bterm]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
+}

@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------
+# views.tcl: channel partition abstract and timing model, one corner
+# ------------------------------------------------------------------------
+
+source flow/common/platform.tcl
+source flow/feu_channel/settings.tcl
+set_thread_count $thread_count
+
+# One corner per session. With several corners loaded, every model gets
+# the slow corner's clock-to-output, which hides hold misses at the top.
+set corner $::env(CORNER)
+set stage  [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+
+read_db $build_dir/$stage/$design.odb
+read_corner_libraries $corner
+set ::timing_views 1
+read_checked_sdc $func_sdc
+set_wire_parasitics
+
+# Until the tree is built, the clock is ideal with the planned insertion
+# delay as network latency, which the model's arcs include.
+if {$stage in {floorplan power scan global_place place}} {
+    estimate_parasitics -placement
+    set_clock_latency $clock_latency [get_clocks clk]
+} else {
+    set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+set suffix [string tolower $corner]
+file mkdir $build_dir/views
+write_timing_model -library_name ${design}_$suffix $build_dir/views/${design}_$suffix.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+}
