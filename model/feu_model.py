@@ -10,7 +10,7 @@ from typing import List, Optional, Tuple
 # Constants
 # ------------------------------------------------------------------
 
-MIXER_WIDTH     = 16
+MIXER_WIDTH     = 14
 SEGMENT_SAMPLES = 512
 SEED_WINDOW     = 12800
 SAMPLE_SPACING  = 25

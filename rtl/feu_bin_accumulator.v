@@ -23,7 +23,13 @@ module feu_bin_accumulator (
 
 `include "feu_params.vh"
 
-localparam PRODUCT_WIDTH = SAMPLE_WIDTH + MIXER_WIDTH;
+// Rotation products are split at bit LOW_WIDTH of the coefficient, as in
+// the mixer, and the sum stage adds the four partial products.
+localparam LOW_WIDTH    = MIXER_WIDTH / 2;
+localparam HIGH_WIDTH   = MIXER_WIDTH - LOW_WIDTH;
+localparam LOW_PRODUCT  = SAMPLE_WIDTH + LOW_WIDTH + 1;
+localparam HIGH_PRODUCT = SAMPLE_WIDTH + HIGH_WIDTH;
+localparam SUM_WIDTH    = SAMPLE_WIDTH + MIXER_WIDTH + 1;
 
 input  wire                    clk;
 input  wire                    reset;
@@ -52,14 +58,24 @@ reg                             coef_last;
 reg [TABLE_WIDTH-1:0]           cos_magnitude;
 reg                             cos_negative;
 reg [TABLE_WIDTH-1:0]           sin_magnitude;
+reg [MIXER_WIDTH-1:0]           cos_value;
+reg [MIXER_WIDTH-1:0]           sin_value;
+reg                             operand_valid;
+reg                             operand_first;
+reg                             operand_last;
+reg signed [SAMPLE_WIDTH-1:0]   sample_real;
+reg signed [SAMPLE_WIDTH-1:0]   sample_imag;
 reg                             product_valid;
 reg                             product_first;
 reg                             product_last;
-reg                             product_cos_negative;
-reg signed [PRODUCT_WIDTH-1:0]  product_rc;
-reg signed [PRODUCT_WIDTH-1:0]  product_is;
-reg signed [PRODUCT_WIDTH-1:0]  product_ic;
-reg signed [PRODUCT_WIDTH-1:0]  product_rs;
+reg signed [LOW_PRODUCT-1:0]    rc_low;
+reg signed [HIGH_PRODUCT-1:0]   rc_high;
+reg signed [LOW_PRODUCT-1:0]    is_low;
+reg signed [HIGH_PRODUCT-1:0]   is_high;
+reg signed [LOW_PRODUCT-1:0]    ic_low;
+reg signed [HIGH_PRODUCT-1:0]   ic_high;
+reg signed [LOW_PRODUCT-1:0]    rs_low;
+reg signed [HIGH_PRODUCT-1:0]   rs_high;
 reg                             sum_valid;
 reg                             sum_first;
 reg                             sum_last;
@@ -69,23 +85,21 @@ reg [ROTATED_WIDTH-1:0]         minus_sum_real;
 reg [ROTATED_WIDTH-1:0]         minus_sum_imag;
 
 wire [9:0]                      cos_angle;
-wire [TABLE_WIDTH-1:0]          cos_value;
+wire [TABLE_WIDTH-1:0]          cos_entry;
 wire                            cos_sign;
-wire [TABLE_WIDTH-1:0]          sin_value;
-wire [PRODUCT_WIDTH:0]          term_rc;
-wire [PRODUCT_WIDTH:0]          term_ic;
-wire [PRODUCT_WIDTH:0]          add_is;
-wire [PRODUCT_WIDTH:0]          add_rs;
-wire [1:0]                      carry_add;
-wire [1:0]                      carry_subtract;
+wire [TABLE_WIDTH-1:0]          sin_entry;
+wire signed [LOW_WIDTH:0]       cos_low;
+wire signed [HIGH_WIDTH-1:0]    cos_high;
+wire signed [LOW_WIDTH:0]       sin_low;
+wire signed [HIGH_WIDTH-1:0]    sin_high;
 // Angles below pi have a positive sine, and only the bits kept after the
 // shift by MIXER_WIDTH - 1 are used
 // verilator lint_off UNUSEDSIGNAL
 wire                            sin_sign;
-wire [PRODUCT_WIDTH:0]          full_plus_real;
-wire [PRODUCT_WIDTH:0]          full_plus_imag;
-wire [PRODUCT_WIDTH:0]          full_minus_real;
-wire [PRODUCT_WIDTH:0]          full_minus_imag;
+wire [SUM_WIDTH-1:0]            full_plus_real;
+wire [SUM_WIDTH-1:0]            full_plus_imag;
+wire [SUM_WIDTH-1:0]            full_minus_real;
+wire [SUM_WIDTH-1:0]            full_minus_imag;
 // verilator lint_on UNUSEDSIGNAL
 
 // Tokens
@@ -97,6 +111,9 @@ always @(posedge clk) begin
         coef_valid    <= 1'b0;
         coef_first    <= 1'b0;
         coef_last     <= 1'b0;
+        operand_valid <= 1'b0;
+        operand_first <= 1'b0;
+        operand_last  <= 1'b0;
         product_valid <= 1'b0;
         product_first <= 1'b0;
         product_last  <= 1'b0;
@@ -112,9 +129,12 @@ always @(posedge clk) begin
         coef_valid    <= index_valid;
         coef_first    <= index_first;
         coef_last     <= index_last;
-        product_valid <= coef_valid;
-        product_first <= coef_first;
-        product_last  <= coef_last;
+        operand_valid <= coef_valid;
+        operand_first <= coef_first;
+        operand_last  <= coef_last;
+        product_valid <= operand_valid;
+        product_first <= operand_first;
+        product_last  <= operand_last;
         sum_valid     <= product_valid;
         sum_first     <= product_first;
         sum_last      <= product_last;
@@ -137,21 +157,29 @@ assign cos_angle = {1'b0, rotation_index} + 10'd256;
 
 feu_sine_table u_cos_table (
     .angle     (cos_angle),
-    .magnitude (cos_value),
+    .magnitude (cos_entry),
     .negative  (cos_sign)
 );
 
 feu_sine_table u_sin_table (
     .angle     ({1'b0, rotation_index}),
-    .magnitude (sin_value),
+    .magnitude (sin_entry),
     .negative  (sin_sign)
 );
 
+// Coefficients
 always @(posedge clk) begin
     if (index_valid) begin
-        cos_magnitude <= cos_value;
+        cos_magnitude <= cos_entry;
         cos_negative  <= cos_sign;
-        sin_magnitude <= sin_value;
+        sin_magnitude <= sin_entry;
+    end
+end
+
+always @(posedge clk) begin
+    if (coef_valid) begin
+        cos_value <= cos_negative ? -{1'b0, cos_magnitude} : {1'b0, cos_magnitude};
+        sin_value <= {1'b0, sin_magnitude};
     end
 end
 
@@ -168,29 +196,54 @@ always @(posedge clk) begin
     end
 end
 
-// Rotation products
+// Rotation operands. A local copy of the mixer output drives the eight
+// partial products, and the coefficients take a cycle for the negation.
 always @(posedge clk) begin
     if (coef_valid) begin
-        product_rc           <= $signed(mix_real) * $signed({1'b0, cos_magnitude});
-        product_is           <= $signed(mix_imag) * $signed({1'b0, sin_magnitude});
-        product_ic           <= $signed(mix_imag) * $signed({1'b0, cos_magnitude});
-        product_rs           <= $signed(mix_real) * $signed({1'b0, sin_magnitude});
-        product_cos_negative <= cos_negative;
+        sample_real <= mix_real;
+        sample_imag <= mix_imag;
     end
 end
 
-// Half-bin sums, with negated terms as ones' complement plus a carry
-assign term_rc        = {product_rc[PRODUCT_WIDTH-1], product_rc} ^ {(PRODUCT_WIDTH+1){product_cos_negative}};
-assign term_ic        = {product_ic[PRODUCT_WIDTH-1], product_ic} ^ {(PRODUCT_WIDTH+1){product_cos_negative}};
-assign add_is         = {product_is[PRODUCT_WIDTH-1], product_is};
-assign add_rs         = {product_rs[PRODUCT_WIDTH-1], product_rs};
-assign carry_add      = {1'b0, product_cos_negative};
-assign carry_subtract = {product_cos_negative, ~product_cos_negative};
+// Rotation partial products
+assign cos_low     = {1'b0, cos_value[LOW_WIDTH-1:0]};
+assign cos_high    = cos_value[MIXER_WIDTH-1:LOW_WIDTH];
+assign sin_low     = {1'b0, sin_value[LOW_WIDTH-1:0]};
+assign sin_high    = sin_value[MIXER_WIDTH-1:LOW_WIDTH];
 
-assign full_plus_real  = term_rc + add_is + {{(PRODUCT_WIDTH-1){1'b0}}, carry_add};
-assign full_plus_imag  = term_ic + ~add_rs + {{(PRODUCT_WIDTH-1){1'b0}}, carry_subtract};
-assign full_minus_real = term_rc + ~add_is + {{(PRODUCT_WIDTH-1){1'b0}}, carry_subtract};
-assign full_minus_imag = term_ic + add_rs + {{(PRODUCT_WIDTH-1){1'b0}}, carry_add};
+always @(posedge clk) begin
+    if (operand_valid) begin
+        rc_low  <= sample_real * cos_low;
+        rc_high <= sample_real * cos_high;
+        is_low  <= sample_imag * sin_low;
+        is_high <= sample_imag * sin_high;
+        ic_low  <= sample_imag * cos_low;
+        ic_high <= sample_imag * cos_high;
+        rs_low  <= sample_real * sin_low;
+        rs_high <= sample_real * sin_high;
+    end
+end
+
+// Partial products aligned and sign-extended for the sum
+function [SUM_WIDTH-1:0] high_term;
+    input [HIGH_PRODUCT-1:0] product;
+    begin
+        high_term = {{(SUM_WIDTH-HIGH_PRODUCT-LOW_WIDTH){product[HIGH_PRODUCT-1]}}, product, {LOW_WIDTH{1'b0}}};
+    end
+endfunction
+
+function [SUM_WIDTH-1:0] low_term;
+    input [LOW_PRODUCT-1:0] product;
+    begin
+        low_term = {{(SUM_WIDTH-LOW_PRODUCT){product[LOW_PRODUCT-1]}}, product};
+    end
+endfunction
+
+// Half-bin sums
+assign full_plus_real  = high_term(rc_high) + low_term(rc_low) + high_term(is_high) + low_term(is_low);
+assign full_plus_imag  = high_term(ic_high) + low_term(ic_low) - high_term(rs_high) - low_term(rs_low);
+assign full_minus_real = high_term(rc_high) + low_term(rc_low) - high_term(is_high) - low_term(is_low);
+assign full_minus_imag = high_term(ic_high) + low_term(ic_low) + high_term(rs_high) + low_term(rs_low);
 
 always @(posedge clk) begin
     if (product_valid) begin

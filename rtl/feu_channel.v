@@ -302,10 +302,8 @@ wire                    table_valid;
 wire                    table_first;
 wire                    table_last;
 wire                    table_odd;
-wire [TABLE_WIDTH-1:0]  cos_magnitude;
-wire                    cos_negative;
-wire [TABLE_WIDTH-1:0]  sin_magnitude;
-wire                    sin_negative;
+wire [MIXER_WIDTH-1:0]  cos_value;
+wire [MIXER_WIDTH-1:0]  sin_value;
 wire [WORD_WIDTH-1:0]   word;
 wire                    mix_valid;
 wire                    mix_first;
@@ -342,10 +340,8 @@ feu_nco u_nco (
     .table_first       (table_first),
     .table_last        (table_last),
     .table_odd         (table_odd),
-    .cos_magnitude     (cos_magnitude),
-    .cos_negative      (cos_negative),
-    .sin_magnitude     (sin_magnitude),
-    .sin_negative      (sin_negative)
+    .cos_value         (cos_value),
+    .sin_value         (sin_value)
 );
 
 feu_mixer u_mixer (
@@ -362,10 +358,8 @@ feu_mixer u_mixer (
     .table_first    (table_first),
     .table_last     (table_last),
     .table_odd      (table_odd),
-    .cos_magnitude  (cos_magnitude),
-    .cos_negative   (cos_negative),
-    .sin_magnitude  (sin_magnitude),
-    .sin_negative   (sin_negative),
+    .cos_value      (cos_value),
+    .sin_value      (sin_value),
     .word           (word),
     .mix_valid      (mix_valid),
     .mix_first      (mix_first),

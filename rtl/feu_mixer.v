@@ -16,10 +16,8 @@ module feu_mixer (
     table_first,
     table_last,
     table_odd,
-    cos_magnitude,
-    cos_negative,
-    sin_magnitude,
-    sin_negative,
+    cos_value,
+    sin_value,
     word,
     mix_valid,
     mix_first,
@@ -33,7 +31,13 @@ module feu_mixer (
 
 `include "feu_params.vh"
 
-localparam PRODUCT_WIDTH = OPERAND_WIDTH + MIXER_WIDTH;
+// Each product is split at bit LOW_WIDTH of the table value. The halves
+// are registered, and the sum stage adds all four partial products.
+localparam LOW_WIDTH    = MIXER_WIDTH / 2;
+localparam HIGH_WIDTH   = MIXER_WIDTH - LOW_WIDTH;
+localparam LOW_PRODUCT  = OPERAND_WIDTH + LOW_WIDTH + 1;
+localparam HIGH_PRODUCT = OPERAND_WIDTH + HIGH_WIDTH;
+localparam SUM_WIDTH    = OPERAND_WIDTH + MIXER_WIDTH + 1;
 
 input  wire                     clk;
 input  wire                     reset;
@@ -48,10 +52,8 @@ input  wire                     table_valid;
 input  wire                     table_first;
 input  wire                     table_last;
 input  wire                     table_odd;
-input  wire [TABLE_WIDTH-1:0]   cos_magnitude;
-input  wire                     cos_negative;
-input  wire [TABLE_WIDTH-1:0]   sin_magnitude;
-input  wire                     sin_negative;
+input  wire [MIXER_WIDTH-1:0]   cos_value;
+input  wire [MIXER_WIDTH-1:0]   sin_value;
 output reg  [WORD_WIDTH-1:0]    word;
 output reg                      mix_valid;
 output reg                      mix_first;
@@ -69,27 +71,27 @@ reg                             product_valid;
 reg                             product_first;
 reg                             product_last;
 reg                             product_odd;
-reg                             product_cos_negative;
-reg                             product_sin_negative;
-reg signed [PRODUCT_WIDTH-1:0]  product_ic;
-reg signed [PRODUCT_WIDTH-1:0]  product_qs;
-reg signed [PRODUCT_WIDTH-1:0]  product_qc;
-reg signed [PRODUCT_WIDTH-1:0]  product_is;
+reg signed [LOW_PRODUCT-1:0]    ic_low;
+reg signed [HIGH_PRODUCT-1:0]   ic_high;
+reg signed [LOW_PRODUCT-1:0]    qs_low;
+reg signed [HIGH_PRODUCT-1:0]   qs_high;
+reg signed [LOW_PRODUCT-1:0]    qc_low;
+reg signed [HIGH_PRODUCT-1:0]   qc_high;
+reg signed [LOW_PRODUCT-1:0]    is_low;
+reg signed [HIGH_PRODUCT-1:0]   is_high;
 reg        [TONE_WIDTH-1:0]     sum_a;
 reg        [TONE_WIDTH-1:0]     sum_b;
 
 wire [SAMPLE_WIDTH-1:0]         word_i;
 wire [SAMPLE_WIDTH-1:0]         word_q;
-wire [PRODUCT_WIDTH:0]          term_ic;
-wire [PRODUCT_WIDTH:0]          term_qs;
-wire [PRODUCT_WIDTH:0]          term_qc;
-wire [PRODUCT_WIDTH:0]          term_is;
-wire [1:0]                      carry_a;
-wire [1:0]                      carry_b;
+wire signed [LOW_WIDTH:0]       cos_low;
+wire signed [HIGH_WIDTH-1:0]    cos_high;
+wire signed [LOW_WIDTH:0]       sin_low;
+wire signed [HIGH_WIDTH-1:0]    sin_high;
 // Only the bits kept after the shift by MIXER_WIDTH - 2 are used
 // verilator lint_off UNUSEDSIGNAL
-wire [PRODUCT_WIDTH:0]          full_a;
-wire [PRODUCT_WIDTH:0]          full_b;
+wire [SUM_WIDTH-1:0]            full_a;
+wire [SUM_WIDTH-1:0]            full_b;
 // verilator lint_on UNUSEDSIGNAL
 
 // SRAM read data
@@ -146,28 +148,43 @@ always @(posedge clk) begin
     end
 end
 
-// Products
+// Partial products, low half unsigned and high half signed
+assign cos_low  = {1'b0, cos_value[LOW_WIDTH-1:0]};
+assign cos_high = cos_value[MIXER_WIDTH-1:LOW_WIDTH];
+assign sin_low  = {1'b0, sin_value[LOW_WIDTH-1:0]};
+assign sin_high = sin_value[MIXER_WIDTH-1:LOW_WIDTH];
+
 always @(posedge clk) begin
     if (table_valid) begin
-        product_ic           <= sample_i * $signed({1'b0, cos_magnitude});
-        product_qs           <= sample_q * $signed({1'b0, sin_magnitude});
-        product_qc           <= sample_q * $signed({1'b0, cos_magnitude});
-        product_is           <= sample_i * $signed({1'b0, sin_magnitude});
-        product_cos_negative <= cos_negative;
-        product_sin_negative <= sin_negative;
+        ic_low  <= sample_i * cos_low;
+        ic_high <= sample_i * cos_high;
+        qs_low  <= sample_q * sin_low;
+        qs_high <= sample_q * sin_high;
+        qc_low  <= sample_q * cos_low;
+        qc_high <= sample_q * cos_high;
+        is_low  <= sample_i * sin_low;
+        is_high <= sample_i * sin_high;
     end
 end
 
-// Sums. A negated term is taken as its ones' complement plus a carry.
-// Each sum is then one three-operand addition, and the sign adds no carry chain.
-assign term_ic = {product_ic[PRODUCT_WIDTH-1], product_ic} ^ {(PRODUCT_WIDTH+1){product_cos_negative}};
-assign term_qs = {product_qs[PRODUCT_WIDTH-1], product_qs} ^ {(PRODUCT_WIDTH+1){product_sin_negative}};
-assign term_qc = {product_qc[PRODUCT_WIDTH-1], product_qc} ^ {(PRODUCT_WIDTH+1){product_cos_negative}};
-assign term_is = {product_is[PRODUCT_WIDTH-1], product_is} ^ {(PRODUCT_WIDTH+1){~product_sin_negative}};
-assign carry_a = {1'b0, product_cos_negative} + {1'b0, product_sin_negative};
-assign carry_b = {1'b0, product_cos_negative} + {1'b0, ~product_sin_negative};
-assign full_a  = term_ic + term_qs + {{(PRODUCT_WIDTH-1){1'b0}}, carry_a};
-assign full_b  = term_qc + term_is + {{(PRODUCT_WIDTH-1){1'b0}}, carry_b};
+// Partial products aligned and sign-extended for the sum
+function [SUM_WIDTH-1:0] high_term;
+    input [HIGH_PRODUCT-1:0] product;
+    begin
+        high_term = {{(SUM_WIDTH-HIGH_PRODUCT-LOW_WIDTH){product[HIGH_PRODUCT-1]}}, product, {LOW_WIDTH{1'b0}}};
+    end
+endfunction
+
+function [SUM_WIDTH-1:0] low_term;
+    input [LOW_PRODUCT-1:0] product;
+    begin
+        low_term = {{(SUM_WIDTH-LOW_PRODUCT){product[LOW_PRODUCT-1]}}, product};
+    end
+endfunction
+
+// Sums
+assign full_a = high_term(ic_high) + low_term(ic_low) + high_term(qs_high) + low_term(qs_low);
+assign full_b = high_term(qc_high) + low_term(qc_low) - high_term(is_high) - low_term(is_low);
 
 always @(posedge clk) begin
     if (product_valid) begin

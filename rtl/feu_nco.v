@@ -20,10 +20,8 @@ module feu_nco (
     table_first,
     table_last,
     table_odd,
-    cos_magnitude,
-    cos_negative,
-    sin_magnitude,
-    sin_negative
+    cos_value,
+    sin_value
 );
 
 `include "feu_params.vh"
@@ -45,10 +43,8 @@ output reg                    table_valid;
 output reg                    table_first;
 output reg                    table_last;
 output reg                    table_odd;
-output reg  [TABLE_WIDTH-1:0] cos_magnitude;
-output reg                    cos_negative;
-output reg  [TABLE_WIDTH-1:0] sin_magnitude;
-output reg                    sin_negative;
+output reg  [MIXER_WIDTH-1:0] cos_value;
+output reg  [MIXER_WIDTH-1:0] sin_value;
 
 reg                   step_valid;
 reg                   step_first;
@@ -60,10 +56,10 @@ reg [PHASE_WIDTH-1:0] phase;
 
 wire [9:0]             angle;
 wire [9:0]             cos_angle;
-wire [TABLE_WIDTH-1:0] cos_value;
-wire                   cos_sign;
-wire [TABLE_WIDTH-1:0] sin_value;
-wire                   sin_sign;
+wire [TABLE_WIDTH-1:0] cos_magnitude;
+wire                   cos_negative;
+wire [TABLE_WIDTH-1:0] sin_magnitude;
+wire                   sin_negative;
 
 // Frequency word
 always @(posedge clk) begin
@@ -120,22 +116,21 @@ assign cos_angle = angle + 10'd256;
 
 feu_sine_table u_cos_table (
     .angle     (cos_angle),
-    .magnitude (cos_value),
-    .negative  (cos_sign)
+    .magnitude (cos_magnitude),
+    .negative  (cos_negative)
 );
 
 feu_sine_table u_sin_table (
     .angle     (angle),
-    .magnitude (sin_value),
-    .negative  (sin_sign)
+    .magnitude (sin_magnitude),
+    .negative  (sin_negative)
 );
 
+// Two's complement values for the mixer's split products
 always @(posedge clk) begin
     if (phase_valid) begin
-        cos_magnitude <= cos_value;
-        cos_negative  <= cos_sign;
-        sin_magnitude <= sin_value;
-        sin_negative  <= sin_sign;
+        cos_value <= cos_negative ? -{1'b0, cos_magnitude} : {1'b0, cos_magnitude};
+        sin_value <= sin_negative ? -{1'b0, sin_magnitude} : {1'b0, sin_magnitude};
     end
 end
 

@@ -6,7 +6,7 @@
 // verilator lint_off UNUSEDPARAM
 
 // Sizing
-localparam MIXER_WIDTH    = 16;
+localparam MIXER_WIDTH    = 14;
 localparam TABLE_WIDTH    = MIXER_WIDTH - 1;
 
 // Sample and bin formats

@@ -139,6 +139,9 @@ wire [1:0] segment_set;
 wire       segment_down;
 
 integer kind;
+integer set;
+integer slot;
+integer entry;
 
 assign seed_down  = ~seed_data[13];
 assign seed_count = seed_data[12:11];
@@ -179,6 +182,9 @@ endgenerate
 
 assign miss_count = {1'b0, seed_miss} + {1'b0, short_close[0]} + {1'b0, short_close[1]};
 
+// Table writes use decoded enables and constant indices. Yosys writes a
+// variable part-select on the left as a select starting below bit 0,
+// which Verilator reads unshifted.
 always @(posedge clk) begin
     if (reset) begin
         window_open  <= 2'b00;
@@ -190,44 +196,56 @@ always @(posedge clk) begin
         set_stored   <= 8'd0;
         set_closed   <= 4'd0;
     end else begin
-        // Seed word
-        if (seed_accepted & seed_first_word)
-            set_declared[seed_set*2 +: 2] <= seed_count;
-        if (seed_accepted)
-            set_known[seed_set] <= 1'b1;
-        if (seed_store) begin
-            set_valid[seed_entry] <= 1'b1;
-            set_stored[seed_set*2 +: 2] <= seed_stored_next;
-        end
-        if (seed_close)
-            set_closed[seed_set] <= 1'b1;
+        for (set = 0; set < 4; set = set + 1) begin
+            // Seed word
+            if (seed_accepted & (seed_set == set[1:0])) begin
+                set_known[set] <= 1'b1;
+                if (seed_first_word)
+                    set_declared[set*2 +: 2] <= seed_count;
+                if (seed_store)
+                    set_stored[set*2 +: 2] <= seed_stored_next;
+                if (seed_close)
+                    set_closed[set] <= 1'b1;
+                for (slot = 0; slot < 3; slot = slot + 1) begin
+                    if (seed_store & (seed_slot == slot[1:0]))
+                        set_valid[set*3 + slot] <= 1'b1;
+                end
+            end
 
-        // Window age and end
-        for (kind = 0; kind < 2; kind = kind + 1) begin
-            if (window_open[kind])
-                window_age[kind*14 +: 14] <= window_age[kind*14 +: 14] + 14'd1;
-            if (window_end[kind]) begin
-                window_open[kind] <= 1'b0;
-                set_closed[{window_slot[kind], kind[0]}] <= 1'b1;
+            // Window end
+            if (window_end[set[0]] & (window_slot[set[0]] == set[1]))
+                set_closed[set] <= 1'b1;
+
+            // New complete segment
+            if (segment_done & (segment_set == set[1:0])) begin
+                set_valid[set*3 +: 3]    <= 3'b000;
+                set_known[set]           <= 1'b0;
+                set_stored[set*2 +: 2]   <= 2'd0;
+                set_closed[set]          <= 1'b0;
             end
         end
 
-        // New complete segment
-        if (segment_done) begin
-            set_valid[segment_set*3 +: 3] <= 3'b000;
-            set_known[segment_set] <= 1'b0;
-            set_stored[segment_set*2 +: 2] <= 2'd0;
-            set_closed[segment_set] <= 1'b0;
-            window_open[segment_down] <= 1'b1;
-            window_slot[segment_down] <= segment_slot;
-            window_age[segment_down*14 +: 14] <= 14'd0;
+        // Window age
+        for (kind = 0; kind < 2; kind = kind + 1) begin
+            if (segment_done & (segment_down == kind[0])) begin
+                window_open[kind]          <= 1'b1;
+                window_slot[kind]          <= segment_slot;
+                window_age[kind*14 +: 14]  <= 14'd0;
+            end else begin
+                if (window_end[kind])
+                    window_open[kind] <= 1'b0;
+                if (window_open[kind])
+                    window_age[kind*14 +: 14] <= window_age[kind*14 +: 14] + 14'd1;
+            end
         end
     end
 end
 
 always @(posedge clk) begin
-    if (seed_store)
-        set_bin[seed_entry*9 +: 9] <= seed_data[8:0];
+    for (entry = 0; entry < 12; entry = entry + 1) begin
+        if (seed_store & (seed_entry == entry[3:0]))
+            set_bin[entry*9 +: 9] <= seed_data[8:0];
+    end
 end
 
 // ------------------------------------------------------------------
@@ -398,6 +416,8 @@ reg [2:0]                            send_index;
 reg [1:0]                            send_tag;
 reg [2:0]                            credits;
 
+integer result_entry;
+
 wire                   result_write;
 wire [3:0]             fill_entry;
 wire [3:0]             send_entry;
@@ -415,8 +435,10 @@ assign send_word    = results[send_entry*ENTRY_WIDTH +: ENTRY_WIDTH];
 assign result_word  = {saturated, converged, ~work_down, work_index, amplitude, frequency_next};
 
 always @(posedge clk) begin
-    if (result_write)
-        results[fill_entry*ENTRY_WIDTH +: ENTRY_WIDTH] <= result_word;
+    for (result_entry = 0; result_entry < 2*RESULT_DEPTH; result_entry = result_entry + 1) begin
+        if (result_write & (fill_entry == result_entry[3:0]))
+            results[result_entry*ENTRY_WIDTH +: ENTRY_WIDTH] <= result_word;
+    end
 end
 
 always @(posedge clk) begin

@@ -25,7 +25,10 @@ module feu_update (
 
 `include "feu_params.vh"
 
-localparam SQUARE_WIDTH    = 2 * BIN_WIDTH;
+localparam SQUARE_LOW      = BIN_WIDTH / 2;
+localparam SQUARE_HIGH     = BIN_WIDTH - SQUARE_LOW;
+localparam LOW_PRODUCT     = BIN_WIDTH + SQUARE_LOW + 1;
+localparam HIGH_PRODUCT    = BIN_WIDTH + SQUARE_HIGH;
 localparam DIFF_WIDTH      = POWER_WIDTH + 2;
 localparam X_WIDTH         = POWER_WIDTH + 2;
 localparam DIVISOR_WIDTH   = POWER_WIDTH + 2;
@@ -64,10 +67,14 @@ reg [3:0]                    divide_count;
 reg                          step_ready;
 reg                          step_valid;
 
-reg signed [SQUARE_WIDTH-1:0] square_shared_real;
-reg signed [SQUARE_WIDTH-1:0] square_shared_imag;
-reg signed [SQUARE_WIDTH-1:0] square_minus_real;
-reg signed [SQUARE_WIDTH-1:0] square_minus_imag;
+reg signed [LOW_PRODUCT-1:0]  shared_real_low;
+reg signed [HIGH_PRODUCT-1:0] shared_real_high;
+reg signed [LOW_PRODUCT-1:0]  shared_imag_low;
+reg signed [HIGH_PRODUCT-1:0] shared_imag_high;
+reg signed [LOW_PRODUCT-1:0]  minus_real_low;
+reg signed [HIGH_PRODUCT-1:0] minus_real_high;
+reg signed [LOW_PRODUCT-1:0]  minus_imag_low;
+reg signed [HIGH_PRODUCT-1:0] minus_imag_high;
 reg [POWER_WIDTH-1:0]        power_zero;
 reg [POWER_WIDTH-1:0]        power_plus;
 reg [POWER_WIDTH-1:0]        power_minus;
@@ -87,6 +94,8 @@ reg [QUOTIENT_WIDTH-1:0]     step_size;
 reg                          step_sign;
 reg signed [BIN_WIDTH-1:0]   shared_real;
 reg signed [BIN_WIDTH-1:0]   shared_imag;
+reg signed [BIN_WIDTH-1:0]   minus_operand_real;
+reg signed [BIN_WIDTH-1:0]   minus_operand_imag;
 reg [BIN_WIDTH-1:0]          abs_real;
 reg [BIN_WIDTH-1:0]          abs_imag;
 reg [BIN_WIDTH-1:0]          larger;
@@ -98,6 +107,11 @@ wire signed [BIN_WIDTH-1:0]    bin_plus_real;
 wire signed [BIN_WIDTH-1:0]    bin_plus_imag;
 wire signed [BIN_WIDTH-1:0]    bin_minus_real;
 wire signed [BIN_WIDTH-1:0]    bin_minus_imag;
+// Each sum of partial products is the power itself, so its top bit is 0
+// verilator lint_off UNUSEDSIGNAL
+wire [POWER_WIDTH:0]           shared_power;
+wire [POWER_WIDTH:0]           minus_power;
+// verilator lint_on UNUSEDSIGNAL
 wire [X_WIDTH:0]               slope_forward;
 wire [X_WIDTH-1:0]             slope_backward;
 wire signed [DIFF_WIDTH-1:0]   curvature_next;
@@ -152,9 +166,10 @@ always @(posedge clk) begin
     end
 end
 
-// Squares. The zero bin is complete two cycles before the half bins, and
-// one pair of squarers serves it first and the plus bin later, from its
-// own operand register.
+// Squares, each as two partial products of the operand with its low half
+// (unsigned) and its high half (signed). The zero bin is complete three
+// cycles before the half bins, so one pair of squarers serves it first and
+// the plus bin later.
 always @(posedge clk) begin
     if (zero_ready | start) begin
         shared_real <= start ? bin_plus_real : bin_zero_real;
@@ -164,15 +179,26 @@ end
 
 always @(posedge clk) begin
     if (zero_operand_valid | plus_operand_valid) begin
-        square_shared_real <= shared_real * shared_real;
-        square_shared_imag <= shared_imag * shared_imag;
+        shared_real_low  <= shared_real * $signed({1'b0, shared_real[SQUARE_LOW-1:0]});
+        shared_real_high <= shared_real * $signed(shared_real[BIN_WIDTH-1:SQUARE_LOW]);
+        shared_imag_low  <= shared_imag * $signed({1'b0, shared_imag[SQUARE_LOW-1:0]});
+        shared_imag_high <= shared_imag * $signed(shared_imag[BIN_WIDTH-1:SQUARE_LOW]);
     end
 end
 
 always @(posedge clk) begin
     if (start) begin
-        square_minus_real <= bin_minus_real * bin_minus_real;
-        square_minus_imag <= bin_minus_imag * bin_minus_imag;
+        minus_operand_real <= bin_minus_real;
+        minus_operand_imag <= bin_minus_imag;
+    end
+end
+
+always @(posedge clk) begin
+    if (plus_operand_valid) begin
+        minus_real_low  <= minus_operand_real * $signed({1'b0, minus_operand_real[SQUARE_LOW-1:0]});
+        minus_real_high <= minus_operand_real * $signed(minus_operand_real[BIN_WIDTH-1:SQUARE_LOW]);
+        minus_imag_low  <= minus_operand_imag * $signed({1'b0, minus_operand_imag[SQUARE_LOW-1:0]});
+        minus_imag_high <= minus_operand_imag * $signed(minus_operand_imag[BIN_WIDTH-1:SQUARE_LOW]);
     end
 end
 
@@ -183,16 +209,34 @@ always @(posedge clk) begin
     end
 end
 
+// Partial products aligned and sign-extended for the sum
+function [POWER_WIDTH:0] high_term;
+    input [HIGH_PRODUCT-1:0] product;
+    begin
+        high_term = {{(POWER_WIDTH+1-HIGH_PRODUCT-SQUARE_LOW){product[HIGH_PRODUCT-1]}}, product, {SQUARE_LOW{1'b0}}};
+    end
+endfunction
+
+function [POWER_WIDTH:0] low_term;
+    input [LOW_PRODUCT-1:0] product;
+    begin
+        low_term = {{(POWER_WIDTH+1-LOW_PRODUCT){product[LOW_PRODUCT-1]}}, product};
+    end
+endfunction
+
 // Powers
+assign shared_power = high_term(shared_real_high) + low_term(shared_real_low) + high_term(shared_imag_high) + low_term(shared_imag_low);
+assign minus_power  = high_term(minus_real_high) + low_term(minus_real_low) + high_term(minus_imag_high) + low_term(minus_imag_low);
+
 always @(posedge clk) begin
     if (zero_square_valid)
-        power_zero <= square_shared_real[POWER_WIDTH-1:0] + square_shared_imag[POWER_WIDTH-1:0];
+        power_zero <= shared_power[POWER_WIDTH-1:0];
 end
 
 always @(posedge clk) begin
     if (square_valid) begin
-        power_plus  <= square_shared_real[POWER_WIDTH-1:0] + square_shared_imag[POWER_WIDTH-1:0];
-        power_minus <= square_minus_real[POWER_WIDTH-1:0] + square_minus_imag[POWER_WIDTH-1:0];
+        power_plus  <= shared_power[POWER_WIDTH-1:0];
+        power_minus <= minus_power[POWER_WIDTH-1:0];
     end
 end
 
