@@ -402,7 +402,13 @@ NCO restart                               2
 total                                     34
 ========================================  ======
 
-A pass therefore takes 546 cycles, 14 below its budget. A wider quotient would
+A pass is therefore planned at 546 cycles, 14 below its budget. The
+implementation differs in three stages. The rotation takes one more cycle
+because its products are split into two stages for 1.0 GHz, the bin powers one
+more because two squarer pairs serve the three bins in turn, and the restart
+one less. A pass with the divider takes 544 cycles, and the last pass of a
+return, which runs on to the first read of its cancellation, 548 cycles (bench
+workload run, table of results in the README). A wider quotient would
 break the budget, and the step needs no more than 16 bits because it is clamped
 to half a bin. The phase accumulator and each bin accumulator close in one
 cycle, and every other path is pipelined. ``sts_pass_cycles`` counts from the
@@ -609,6 +615,27 @@ largest number of passes                                    5              R1
 residual after cancellation, last pass 0.01 bin off         -34.8 dB       R5
 residual after cancellation, last pass 0.005 bin off        -40.8 dB       R5
 ==========================================================  =============  =======
+
+The bit-exact model at ``MIXER_WIDTH`` = 14 gives the figures below
+(``python3 model/figures.py``, a tone of 1000 LSB, 804 starts over -0.5 to
++0.5 bin in steps of 0.005 bin at four phases, threshold 655).
+
+========================================================  ===============
+Quantity                                                  Model, W = 14
+========================================================  ===============
+largest number of passes                                  5
+starts that do not converge                               0
+worst final frequency error                               0.000458 bin
+residual, rebuilt at the last pass's frequency (worst)    -35.0 dB
+residual, rebuilt at the stepped frequency (worst)        -30.1 dB
+residual at threshold 66, last pass's frequency (worst)   -51.9 dB
+========================================================  ===============
+
+A seed that lies one to two bins from its tone is outside the range that the
+guard and gain are designed for. Of 1,608 such starts, 686 converge on the
+tone, 464 are flagged converged on a sidelobe (up to 1.55 bin off) and 458 end
+unconverged. The front end's coarse peak must therefore be within half a bin
+of the tone.
 
 6  Top level
 ============

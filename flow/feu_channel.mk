@@ -133,3 +133,14 @@ channel-check-flipped: $(CHANNEL_BUILD)/place/feu_channel.odb
 
 channel-early: $(CHANNEL_BUILD)/global_place/feu_channel.odb
 	signoff run signoff/feu_channel.toml --early $(CHANNEL_BUILD)/global_place/feu_channel.odb
+
+# ------------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------------
+
+channel-pictures: $(CHANNEL_BUILD)/pictures/place.png
+
+$(CHANNEL_BUILD)/pictures/place.png: $(CHANNEL_BUILD)/place/feu_channel.odb $(CHANNEL_SCRIPTS)/picture.tcl $(CHANNEL_SCRIPTS)/picture.py
+	mkdir -p $(@D)
+	DB=$< DUMP=$(@D)/place.txt openroad -exit -no_init -no_splash $(CHANNEL_SCRIPTS)/picture.tcl > $(@D)/picture.log 2>&1
+	DUMP=$(@D)/place.txt PNG=$@ QT_QPA_PLATFORM=offscreen klayout -z -r $(CHANNEL_SCRIPTS)/picture.py >> $(@D)/picture.log 2>&1
