@@ -103,3 +103,31 @@ routed design) are not defined yet: the flow ends at detailed placement.
 - The own checks that stand beside the sign-off command (flat timing, flat
   clock arrival, hold-buffer area, the four-state simulation, the scan shift
   simulation) are not written yet.
+
+## Known weaknesses
+
+- The bench checks pairs that it builds itself (in the resets run and the
+  dropped pair of the backpressure run) within tolerances, not bit for bit:
+  range and velocity within 16 units, intensity within 8%. Model cases are
+  compared exactly.
+- After a reset in mid-transfer of the configuration, the core copy is checked
+  through records only for `DOPPLER_LIMIT`, not for `THRESHOLD` or
+  `MAX_PASSES`. Resets are always applied between clock edges, so the case of a
+  release within 100 ps of an edge is not exercised.
+- The pair-tag wrap after four pairs, ties in the velocity match and a ring
+  reset inside a model case are not covered by any case.
+- The mutant check leaves three survivors over all modules and one in control
+  logic (a saturation compare in the update unit and a high bit of the
+  unconverged counter among them), within the bars.
+- A seed one to two bins from its tone converges on a sidelobe in 29% of
+  starts (specification, section 5.9); the design relies on seeds within half
+  a bin.
+- In the placed partition the capture logic lies between the SRAM stacks, not
+  along the north edge as planned. Slew repair built `scan_en` in the
+  partition as a chain of 34 buffers, which arrives 2.3 ns late in shift mode
+  with 7.9 ns of slack left.
+- The placed top keeps three slew violations (worst 351 ps against 320 ps),
+  and its worst func path, `pt_ready` to the point FIFO, has 0.3 ps to spare.
+  The partition views used by the top come from the placed partition with an
+  ideal clock.
+
