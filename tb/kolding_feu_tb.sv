@@ -1863,6 +1863,17 @@ module kolding_feu_tb;
     $display("FIGURE pass_cycles %0d", pass_cycles);
     if (pair_cycles == 0 || pass_cycles == 0)
       fail("workload: no pair or pass time was measured");
+
+    // Pass time is fixed by the pipeline, and every beam runs both kinds of
+    // pass here, so every beam must report the same longest pass
+    for (int beam = 0; beam < beam_total; beam++) begin
+      if (int'(snap_beam[beam][REG_PASS_CYCLES]) != pass_cycles)
+        fail($sformatf("workload: PASS_CYCLES_%0d = %0d, other beams %0d", beam,
+                       snap_beam[beam][REG_PASS_CYCLES], pass_cycles));
+      if (int'(snap_beam[beam][REG_PASS_CYCLES]) <= 512)
+        fail($sformatf("workload: PASS_CYCLES_%0d = %0d, not above the 512 streaming cycles", beam,
+                       snap_beam[beam][REG_PASS_CYCLES]));
+    end
   endtask
 
   // ================================================================
