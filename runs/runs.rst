@@ -35,3 +35,9 @@ and the north and south station bands.
 
 .. image:: kolding_feu_place.png
    :width: 800
+
+Run T3 is the bench and the mutant check on the final RTL. The partition's
+draw catches 27 of 30 mutants over all modules and 19 of 20 in control logic.
+The top's draw catches 24 of 30 over all modules, below the bar of 26, and 18
+of 20 in control logic. Its survivors are listed in ``signoff/pending``.
+

@@ -116,9 +116,12 @@ routed design) are not defined yet: the flow ends at detailed placement.
   release within 100 ps of an edge is not exercised.
 - The pair-tag wrap after four pairs, ties in the velocity match and a ring
   reset inside a model case are not covered by any case.
-- The mutant check leaves three survivors over all modules and one in control
-  logic (a saturation compare in the update unit and a high bit of the
-  unconverged counter among them), within the bars.
+- The mutant check passes at the partition (27 of 30 over all modules, 19 of
+  20 in control logic) but not at the top, whose draw catches 24 of 30 against
+  a bar of 26 (control 18 of 20). The six survivors change idle pipeline flags'
+  reset values, an unreachable bit of the clamp compare, the engine clock
+  gate's enable, a compare bit of the pass-time maximum and the solver's
+  amplitude hold; the item is open in `signoff/pending`.
 - A seed one to two bins from its tone converges on a sidelobe in 29% of
   starts (specification, section 5.9); the design relies on seeds within half
   a bin.
