@@ -40,3 +40,8 @@ placement ended at an overflow of 0.194. Not run at this stage: the clock tree,
 global routing and its congestion map, and the drop analysis. In the picture
 the capture logic sits between the SRAM stacks rather than along the north edge
 as planned, since placement follows its paths to the SRAM pins.
+
+The threshold-voltage mix of the placed partition, from ``scripts/vt_mix.tcl``
+on P2, is 9,699 SLVT, 6,642 LVT and 27,692 RVT cells, so SLVT is 22.0% against
+the 35% limit. Run with ``SLVT_LIMIT=20`` on the same database, the script
+fails with exit code 1, as it should.
