@@ -19,9 +19,11 @@ file mkdir $out
 # Fill
 # ------------------------------------------------------------------------
 
+# Filler only, as in the partition: decap cells placed after detailed
+# routing carry M1 shapes that the routes already pass over
 set fill_cells {}
 foreach flavour {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    foreach cell {FILLERxp5 FILLER} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }
 }

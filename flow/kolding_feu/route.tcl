@@ -5,7 +5,9 @@
 source flow/kolding_feu/corners.tcl
 source flow/kolding_feu/fences.tcl
 source flow/kolding_feu/arrivals.tcl
-set_thread_count 4
+# Detailed routing takes most of the run: its thread count is pinned by the
+# make variable TOP_ROUTE_THREADS, so that a run repeats exactly
+set_thread_count $::env(ROUTE_THREADS)
 
 read_db [stage_db cts]
 set ::clock_tree_built 1
