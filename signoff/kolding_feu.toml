@@ -6,19 +6,28 @@ include  = "signoff/kolding_feu.limits.toml"
 design   = "design.json"
 patience = 8
 
+# Build folders of the top and of the partition whose views it was built
+# on, and the partition's own sign-off report; another run of either is
+# judged with -D build=... -D channel=... -D channel_report=...
+[vars]
+build          = "build/kolding_feu"
+channel        = "build/feu_channel"
+channel_report = "build/signoff/feu_channel/report.json"
+
 [files]
-synth = "build/kolding_feu/synth/kolding_feu.v"
-odb   = "build/kolding_feu/final/kolding_feu.odb"
-gds   = "build/kolding_feu/final/kolding_feu.gds"
+synth = "$build/synth/kolding_feu.v"
+odb   = "$build/final/kolding_feu.odb"
+gds   = "$build/final/kolding_feu.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 
 [[macro]]
 name = "feu_channel"
-lef  = "build/feu_channel/views/feu_channel.lef"
-gds  = "build/feu_channel/final/feu_channel.gds"
-lib  = { slow = "build/feu_channel/views/feu_channel_ss.lib", fast = "build/feu_channel/views/feu_channel_ff.lib", typical = "build/feu_channel/views/feu_channel_tt.lib" }
+lef    = "$channel/views/feu_channel.lef"
+gds    = "$channel/final/feu_channel.gds"
+lib    = { slow = "$channel/views/feu_channel_ss.lib", fast = "$channel/views/feu_channel_ff.lib", typical = "$channel/views/feu_channel_tt.lib" }
+report = "$channel_report"
 
 # ------------------------------------------------------------------------
 # Modes
