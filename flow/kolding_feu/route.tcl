@@ -81,7 +81,7 @@ report_tns
 # Incremental repair
 # ------------------------------------------------------------------------
 
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 25} message]} {
@@ -89,9 +89,20 @@ if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 25} message]}
 }
 adopt_new_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+# The repair's buffers are routed incrementally. In run T6 that route
+# ended with overflow (GRT-0116) where the first route had none, so it
+# may end congested, and a full route follows if it does.
+global_route -end_incremental -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $out/congestion_repair.rpt
 set overflow [overflow_count $out/congestion_repair.rpt]
-puts "Global route cells with overflow after repair: $overflow"
+puts "Global route cells with overflow after the incremental route: $overflow"
+if {$overflow > 0} {
+    file delete -force $out/congestion_reroute.rpt
+    global_route -congestion_iterations 50 -congestion_report_file $out/congestion_reroute.rpt \
+        -verbose -allow_congestion
+    set overflow [overflow_count $out/congestion_reroute.rpt]
+    puts "Global route cells with overflow after a full route: $overflow"
+}
 
 estimate_parasitics -global_routing
 set groups       [clock_groups]
