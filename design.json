@@ -66,6 +66,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=ring",
+      "+test=solver",
       "+test=r1",
       "+test=r2",
       "+test=r5"

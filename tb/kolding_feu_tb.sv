@@ -79,6 +79,14 @@ module kolding_feu_tb;
   localparam logic [31:0] DOPPLER_NARROW    = 32'd1000;
   localparam int          FIELD_TOLERANCE   = 16;
 
+  // Down seeds of the solver run. Lone beams get theirs 3,000 cycles
+  // after the down segment and 500 apart, and the last two beams get
+  // theirs together, 10 cycles after the last lone beam.
+  localparam int          SOLVER_FIRST      = 3000;
+  localparam int          SOLVER_SPACING    = 500;
+  localparam int          SOLVER_LONE       = 6;
+  localparam int          SOLVER_GROUP      = 10;
+
   // Discard checks of the errors run. The burst changes the marker at
   // every sample, so it ends more segments than a 16-bit counter holds.
   localparam int          SEED_WINDOW       = 12800;
@@ -1953,6 +1961,81 @@ module kolding_feu_tb;
   endtask
 
   // ================================================================
+  // Test: solver arbitration
+  // ================================================================
+
+  // Beams in the order of their down seeds, and in the order in which
+  // their records must leave
+  function automatic int solver_seed_beam(input int index);
+    int order [8] = '{1, 4, 0, 5, 3, 2, 7, 6};
+    return order[index];
+  endfunction
+
+  function automatic int solver_record_beam(input int index);
+    int order [8] = '{1, 4, 0, 5, 3, 2, 6, 7};
+    return order[index];
+  endfunction
+
+  // A pair reaches the solver once its down returns are processed, so
+  // staggered down seeds set the order in which the pairs complete. With
+  // one pass a return and every step taken as converged, each return
+  // takes the same time in every partition. Beams 1, 4, 0, 5, 3 and 2
+  // complete alone, 2 to 7 beams after the last one served. Beams 7 and
+  // 6 complete while beam 2 is served, so round robin from beam 2 must
+  // take beam 6 first although beam 7 arrived earlier.
+  task automatic test_solver();
+    logic [31:0] words [8];
+    longint      start;
+    longint      down_end;
+    longint      seed_cycle;
+    int          mark;
+    int          beam;
+    bit          seen_load;
+    logic [63:0] record;
+
+    reset_both();
+    wait_status_idle("load after reset", 200, seen_load);
+    words = '{32'hFFFF, 32'd1, DOPPLER_LIMIT_RESET, SCALE_RESET, SCALE_RESET, 32'd0, 32'd0, 32'd0};
+    write_configuration(words);
+
+    @(negedge clk);
+    start           = clk_edges + 20;
+    down_end        = start + PAIR_SPAN - SAMPLE_SPACING;
+    watchdog_cycles = down_end + SEED_WINDOW + 40_000;
+    mark            = received.size();
+
+    clear_player();
+    add_bench_samples(start, 1'b1, 0, SEGMENT - 1);
+    add_bench_seeds(start + (SEGMENT - 1) * SAMPLE_SPACING + 1, 1'b1);
+    add_bench_samples(start + SEGMENT * SAMPLE_SPACING, 1'b0, 0, SEGMENT - 1);
+    for (int index = 0; index < beam_total; index++) begin
+      if (index < SOLVER_LONE)
+        seed_cycle = down_end + SOLVER_FIRST + SOLVER_SPACING * index;
+      else
+        seed_cycle = down_end + SOLVER_FIRST + SOLVER_SPACING * (SOLVER_LONE - 1) + SOLVER_GROUP
+                     + 2 * (index - SOLVER_LONE);
+      beam = solver_seed_beam(index);
+      for (int slot = 0; slot < 2; slot++)
+        add_seed(seed_cycle + slot, seed_word(beam, 1'b0, slot, 2, bench_bin(beam, 1'b0, slot)));
+    end
+
+    wait_records("solver order", mark + 2 * LANES, down_end + SEED_WINDOW + 20_000);
+    expect_bench_pair(0, 1'b0);
+    check_bench_records("solver order", mark);
+
+    // Both records of a beam leave together, up slot 0 first
+    for (int index = 0; index < 2 * LANES && mark + index < received.size(); index++) begin
+      record = received[mark + index];
+      if (int'(record[60:58]) != solver_record_beam(index / 2) || int'(record[53:52]) != index % 2)
+        fail($sformatf("solver order: record %0d is %h of beam %0d up slot %0d, expected beam %0d up slot %0d",
+                       index, record, record[60:58], record[53:52], solver_record_beam(index / 2), index % 2));
+    end
+
+    take_snapshot("solver order");
+    check_bench_counters("solver order", 1, -1, 2 * LANES, 0);
+  endtask
+
+  // ================================================================
   // Start
   // ================================================================
 
@@ -1963,6 +2046,7 @@ module kolding_feu_tb;
   localparam int TEST_BACKPRESSURE = 3;
   localparam int TEST_RING         = 4;
   localparam int TEST_DISCARDS     = 5;
+  localparam int TEST_SOLVER       = 6;
 
   int active_test;
   bit test_done;
@@ -1995,6 +2079,12 @@ module kolding_feu_tb;
   initial begin
     wait (active_test == TEST_DISCARDS);
     test_discards();
+    test_done = 1'b1;
+  end
+
+  initial begin
+    wait (active_test == TEST_SOLVER);
+    test_solver();
     test_done = 1'b1;
   end
 
@@ -2120,6 +2210,7 @@ module kolding_feu_tb;
       "resets":       active_test = TEST_RESETS;
       "backpressure": active_test = TEST_BACKPRESSURE;
       "ring":         active_test = TEST_RING;
+      "solver":       active_test = TEST_SOLVER;
       "reset_core":   case_list = '{"reset_core"};
       "errors":       case_list = '{"r6_errors", "r3_window", "saturation"};
       "r1":           case_list = '{"r1_offsets"};
