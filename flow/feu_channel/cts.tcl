@@ -124,6 +124,271 @@ proc iterm_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ------------------------------------------------------------------------
+# Leaf balancing
+# ------------------------------------------------------------------------
+
+# The register tree's branch points follow the mass of the registers,
+# which lies in the south two thirds. The north port registers are held
+# within reach of their pins at the north edge, and their leaves hung on
+# level-2 nets that ran the whole height: extracted, they were clocked 45
+# to 53 ps after the flops' mean, and one register left directly on such a
+# net saw a 94 ps clock slew at TT (run P5). Each leaf whose registers lie
+# further than clock_leaf_tolerance from the flops' mean is therefore fed
+# again: from its own feed net or one or two levels up, directly with a
+# larger size or through a branch buffer halfway along, and the choice
+# whose arrival lies nearest the mean is kept. Branch nets made for one
+# leaf are candidates for the next, so neighbouring leaves share them.
+
+proc clock_sink_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+proc feeds_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_clock_buffer [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc driver_inst {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+proc leaf_mean {net {corner ss}} {
+    set pins [clock_sink_pins $net]
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [pin_arrival $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Nets of the clock network below the clk port, each with the gate (or
+# the port) that it hangs behind. Registers are moved only between leaves
+# of one domain, so that no register changes its clock gate.
+proc clock_domains {block} {
+    set domains [dict create]
+    set root [[$block findBTerm clk] getNet]
+    set queue [list [list $root clk]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net domain
+        set queue [lrange $queue 1 end]
+        if {[dict exists $domains $net]} continue
+        dict set domains $net $domain
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[is_clock_buffer $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} { lappend queue [list $next $domain] }
+            } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} { lappend queue [list $next [$inst getName]] }
+            }
+        }
+    }
+    return $domains
+}
+
+# Arrivals after a change of the named nets. Estimating those nets alone
+# gives the same parasitics as a whole estimate_parasitics -placement, in
+# half a second against ten.
+proc update_arrivals {nets} {
+    foreach net [lsort -unique $nets] {
+        if {$net ne "NULL"} {
+            est::estimate_parasitic_net [sta::find_net [$net getName]]
+        }
+    }
+    sta::worst_slack_cmd max
+}
+
+# Registers left directly on a net that also feeds buffers go to the
+# nearest leaf net of the same tree
+proc rehang_stray_sinks {block} {
+    set domains [clock_domains $block]
+    set leaves {}
+    dict for {net domain} $domains {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![is_clock_buffer $driver]} continue
+        if {[llength [clock_sink_pins $net]] && ![feeds_buffers $net]} {
+            lappend leaves [list $driver $domain]
+        }
+    }
+    set moved 0
+    dict for {net domain} $domains {
+        if {![feeds_buffers $net]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_flop [$iterm getInst]]} continue
+            lassign [[$iterm getInst] getLocation] fx fy
+            set best NULL
+            set best_distance Inf
+            foreach entry $leaves {
+                lassign $entry leaf leaf_domain
+                if {$leaf_domain ne $domain} continue
+                lassign [$leaf getLocation] lx ly
+                set distance [expr {abs($lx - $fx) + abs($ly - $fy)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $leaf
+                }
+            }
+            $iterm disconnect
+            $iterm connect [output_net $best]
+            puts [format "Register %s moved from tree net %s to leaf net %s" \
+                [[$iterm getInst] getName] [$net getName] [[output_net $best] getName]]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+proc balance_leaves {block mean} {
+    global clock_leaf_tolerance clock_leaf_sizes clock_branch_sizes clock_leaf_levels clock_branch_reach
+    set leaves {}
+    dict for {net domain} [clock_domains $block] {
+        set inst [driver_inst $net]
+        if {$inst eq "NULL" || ![is_clock_buffer $inst] || [feeds_buffers $net]} continue
+        if {![llength [clock_sink_pins $net]]} continue
+        set offset [expr {[leaf_mean $net] - $mean}]
+        if {abs($offset) > $clock_leaf_tolerance} {
+            lappend leaves [list $offset $inst]
+        }
+    }
+    set report {}
+    set branches {}
+    set index 0
+    foreach entry [lsort -real -decreasing -index 0 [lmap e $leaves {list [expr {abs([lindex $e 0])}] [lindex $e 1]}]] {
+        set leaf  [lindex $entry 1]
+        set net   [output_net $leaf]
+        set feed  [input_net $leaf]
+        set size0 [[$leaf getMaster] getName]
+        set offset0 [expr {[leaf_mean $net] - $mean}]
+        if {abs($offset0) <= $clock_leaf_tolerance} continue
+
+        set taps [list $feed]
+        set tap $feed
+        for {set level 0} {$level < $clock_leaf_levels} {incr level} {
+            set driver [driver_inst $tap]
+            if {$driver eq "NULL" || ![is_clock_buffer $driver]} break
+            set tap [input_net $driver]
+            if {$tap eq "NULL"} break
+            lappend taps $tap
+        }
+        lassign [$leaf getLocation] lx ly
+        foreach branch $branches {
+            lassign [[driver_inst $branch] getLocation] bx by
+            if {abs($bx - $lx) + abs($by - $ly) < $clock_branch_reach * $::dbu} {
+                lappend taps $branch
+            }
+        }
+
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_branch_sizes 0]] clock_branch_buffer_$index]
+        set branch [odb::dbNet_create $block clock_branch_$index]
+        $branch setSigType CLOCK
+        [$buffer findITerm Y] connect $branch
+        $buffer setPlacementStatus PLACED
+        set touched [list {*}$taps $branch]
+
+        set best [list direct $feed $size0]
+        set best_offset $offset0
+        foreach tap $taps {
+            # Directly on the tap
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $tap
+            foreach size [lsort -unique [list $size0 {*}$clock_leaf_sizes]] {
+                $leaf swapMaster [[ord::get_db] findMaster $size]
+                update_arrivals $touched
+                set offset [expr {[leaf_mean $net] - $mean}]
+                if {abs($offset) < abs($best_offset)} {
+                    set best_offset $offset
+                    set best [list direct $tap $size]
+                }
+            }
+            $leaf swapMaster [[ord::get_db] findMaster $size0]
+            # Through a branch buffer halfway from the tap's driver
+            if {[lsearch -exact $branches $tap] >= 0} continue
+            set driver [driver_inst $tap]
+            lassign [$driver getLocation] dx dy
+            $buffer setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+            [$buffer findITerm A] connect $tap
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $branch
+            foreach size $clock_branch_sizes {
+                $buffer swapMaster [[ord::get_db] findMaster $size]
+                update_arrivals $touched
+                set offset [expr {[leaf_mean $net] - $mean}]
+                if {abs($offset) < abs($best_offset)} {
+                    set best_offset $offset
+                    set best [list branch $tap $size [$buffer getLocation]]
+                }
+            }
+            [$buffer findITerm A] disconnect
+        }
+
+        lassign $best kind tap size location
+        [$leaf findITerm A] disconnect
+        if {$kind eq "branch"} {
+            [$leaf findITerm A] connect $branch
+            [$buffer findITerm A] connect $tap
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            $buffer setLocation {*}$location
+            lappend branches $branch
+            incr index
+        } else {
+            [$leaf findITerm A] connect $tap
+            $leaf swapMaster [[ord::get_db] findMaster $size]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $branch
+            set touched $taps
+        }
+        update_arrivals $touched
+        puts [format "Leaf %s: %.1f ps from the mean, now %.1f ps (%s on %s)" [$leaf getName] $offset0 $best_offset $kind [$tap getName]]
+        lappend report [format "%-26s %8.1f %8.1f  %-7s %-26s %s" [$leaf getName] $offset0 $best_offset \
+            $kind [$tap getName] [regsub {_ASAP7_75t_\w+} $size ""]]
+    }
+    return $report
+}
+
+sta::worst_slack_cmd max
+set mean [flop_mean_arrival]
+puts [format "Flop mean arrival at SS before leaf balancing: %.1f ps" $mean]
+puts "Registers moved off tree nets: [rehang_stray_sinks $block]"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mean [flop_mean_arrival]
+set balance [balance_leaves $block $mean]
+set report [open $out/leaf_balance.rpt w]
+puts $report [format "Flop mean arrival at SS: %.1f ps; leaves beyond %.1f ps fed again" $mean $clock_leaf_tolerance]
+puts $report [format "%-26s %8s %8s  %-7s %-26s %s" leaf "before" "after" kind "tap net" size]
+puts $report [join $balance \n]
+close $report
+puts [exec cat $out/leaf_balance.rpt]
+detailed_placement
+estimate_parasitics -placement
+
 sta::worst_slack_cmd max
 set mean [flop_mean_arrival]
 puts [format "Flop mean arrival at SS: %.1f ps" $mean]
@@ -175,8 +440,7 @@ foreach entry $srams {
         [$buffer findITerm A] connect $tap
         foreach name $sram_clock_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $name]
-            estimate_parasitics -placement
-            sta::worst_slack_cmd max
+            update_arrivals [list $net {*}$taps]
             set offset [expr {[pin_arrival [get_pins [$sram getName]/clk]] - $mean}]
             if {abs($offset) < abs($best_offset)} {
                 set best_offset $offset
@@ -187,6 +451,7 @@ foreach entry $srams {
     lassign $best tap name
     [$buffer findITerm A] connect $tap
     $buffer swapMaster [[ord::get_db] findMaster $name]
+    update_arrivals [list $net {*}$taps]
     puts $report [format "%-20s %-10s %-30s %12.1f %12.1f" [$sram getName] [regsub {_ASAP7_75t_\w+} $name ""] \
         [$tap getName] [expr {$mean + $best_offset}] $best_offset]
     incr index

@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Extracted, a few nets of the sine and cosine tables drove 20 pins past
+# the 320 ps slew limit that the routing estimates had kept them under
+# (run P6), so the design rules are repaired here too
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 

@@ -88,6 +88,11 @@ set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_
 set clock_cluster_size     24
 set clock_cluster_diameter 30
 set sram_buffer_offset     2.0
+set clock_leaf_tolerance   10.0
+set clock_leaf_levels      2
+set clock_branch_reach     40.0
+set clock_leaf_sizes       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_branch_sizes     {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set sram_clock_buffers     {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                             BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set setup_margin           20
@@ -96,6 +101,7 @@ set hold_buffer_percent    10
 set port_buffer_cell       BUFx4_ASAP7_75t_R
 set eco_setup_margin       5
 set eco_hold_margin        5
+set eco_slew_margin        5
 
 # Shift mode's minimum input delay of scan_en, so that its paths to the
 # SE pins get hold repair in the functional session
