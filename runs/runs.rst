@@ -36,6 +36,9 @@ P5    feu_channel  GDS, sign-off    frozen, P4 with ECO        +25.7      0     
 T4    kolding_feu  global route     frozen, on P3 views        +21.4      0            +4.5     8,766     n/a    6,565 um2 cells,      top_route
                                                                                                                  no GDS
 T5    kolding_feu  global route     T4, 27 um south band       +11.7      0            +0.7     0         n/a    6,705 um2 cells       top_route
+P6    feu_channel  GDS, sign-off    frozen, leaf balancing     +13.9      0            +5.3     0         0      5,580 um2, sign-off   channel_route
+                                                                                                                 PASS
+M1    kolding_feu  mutants          frozen, solver test        n/a        n/a          n/a      n/a       n/a    24 of 30, 19 of 20    top_mutants
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  =====  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
