@@ -188,4 +188,7 @@ R12         P3     SRAM clock pins 164.9 to 176.5 ps against a flop mean of 175.
 R12         P5     SRAM clock pins 159.6 to 205.7 ps against 177.4 ps at SS (-17.8 to
                    +28.3 ps), 108.2 to 156.0 ps against 120.8 ps at FF: outside the 10 ps
                    window, listed as a weakness
+R12         P6     SRAM clock pins 160.0 to 184.3 ps against 176.5 ps at SS (-16.5 to
+                   +7.8 ps), 108.5 to 135.3 ps against 119.7 ps at FF: one of four
+                   outside the 10 ps window
 ==========  =====  ===========================================================================

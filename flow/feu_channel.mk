@@ -174,7 +174,20 @@ channel-early: $(CHANNEL_BUILD)/global_place/feu_channel.odb
 # Layout picture
 # ------------------------------------------------------------------------
 
-channel-pictures: $(CHANNEL_BUILD)/pictures/place.png
+channel-pictures: $(CHANNEL_BUILD)/pictures/place.png $(CHANNEL_BUILD)/pictures/route.png
+
+CHANNEL_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+channel_comma := ,
+channel_empty :=
+channel_space := $(channel_empty) $(channel_empty)
+
+$(CHANNEL_BUILD)/pictures/route.png: $(CHANNEL_BUILD)/final/feu_channel.odb flow/common/layout_picture.py
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen klayout -z -rd def=$(CHANNEL_BUILD)/final/feu_channel.def \
+	    -rd lefs=$(subst $(channel_space),$(channel_comma),$(strip $(CHANNEL_PICTURE_LEFS))) \
+	    -rd layers=OUTLINE,M4,M5 -rd width=1200 -rd png=$@ -r flow/common/layout_picture.py
 
 $(CHANNEL_BUILD)/pictures/place.png: $(CHANNEL_BUILD)/place/feu_channel.odb $(CHANNEL_SCRIPTS)/picture.tcl $(CHANNEL_SCRIPTS)/picture.py
 	mkdir -p $(@D)

@@ -158,9 +158,6 @@ the tap search judges on placement estimates at SS only.
 Not fixed in P3 to P5: the routed utilization is 49.0%, below the 54% that
 the outline was sized for (own check ``channel_utilization``).
 
-.. image:: feu_channel_route.png
-   :width: 300
-
 Run P6: clock tree leaves
 -------------------------
 
@@ -243,3 +240,10 @@ utilization 49.0% (FAIL, band 52 to 56%), hold buffers 2.15% of the cell
 area (1,643 buffers), SLVT 22.0% of the cells.
 
 The top of run T6 was built on P5's views, before P6 existed.
+
+The routed partition of P6 (``make channel-pictures``) shows the SRAM stacks
+on both edges, the M4 and M5 wires, and fill in the dark corners that the
+logic leaves empty at 49% utilization.
+
+.. image:: feu_channel_route.png
+   :width: 300

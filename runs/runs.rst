@@ -66,7 +66,8 @@ port registers up to 54 ps after the mean. The top (T4) is built on P3's
 views, so its partition level is P3. Its clock trees meet their budgets on
 placement estimates, but global routing does not converge (record
 ``top_route``). T5 raises the south band to 27.0 um and routes globally
-without overflow.
+without overflow. P6 changes the partition's clock tree and passes the full
+sign-off run. The picture is P6 routed.
 
 .. image:: feu_channel_route.png
    :width: 250

@@ -170,3 +170,29 @@ had reached 90% after 28 minutes (19.0 GB), with 18,061 violations open::
 The run was stopped there, unfinished, so T5 has no routed database, GDS,
 extraction or timing after routing. Detailed routing of the top is the next
 step, with a thread count of 8 for its stage.
+
+Run T6: the top to GDS
+----------------------
+
+Run T6 builds the top again from synthesis with the committed flow (27.0 um
+south band) on the views of partition run P5, the last partition run when it
+started. The partition views were written one corner to a session from P5's
+final database, and its clock-arrival report sets the station chains (north
+port flops 224.1 ps, south 171.3 ps at SS). Decap cells are no longer part of
+the fill after routing, and detailed routing runs at 8 threads
+(``TOP_ROUTE_THREADS``).
+
+After placement the tree put the partition pins within 0.5 ps of each other,
+the central section 2.9 ps before the stations' mean and every station within
+-2.5 to +8.0 ps of its target at SS. The tree stage placed 4,747 hold buffers
+(5.15% of the cell area).
+
+The first route stage ended in the incremental global route after the repair
+on global-route parasitics, with ``GRT-0116`` (congestion), although the first
+route had none. The repair had added 356 buffers for slew on 186 nets. The
+stage now lets that route end congested and routes again in full if it does.
+In the second attempt the incremental route ended with no overflow, and setup
+was +10.7 ps and hold -1.2 ps on global-route parasitics. On those parasitics
+the partition pins arrive at 239.8 to 241.7 ps at SS (216 ps on placement
+estimates), the central section 17.8 ps before the stations' mean, and two
+south stations 20 to 25 ps after their targets.

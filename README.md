@@ -11,18 +11,17 @@ and the pair solver in a central section.
 
 ![Placed top level: eight partitions, central section, station bands](runs/kolding_feu_place.png)
 
-The design is **not signed off**. The partition is routed to GDS and its
-full sign-off run (P5) fails only the clock check: 24 port registers on the
-north edge are clocked up to 53.8 ps from the mean against 50 ps, and one
-clock pin has a slew of 94 ps at TT against 60 ps. The top has its clock trees
-(run T4), but in T4 global routing kept overflowing in the south band and the
-lower 50 um of the partitions, where the result and status buses of all eight
-partitions run to the center. With the south band raised from 13.2 to 27.0 um
-(run T5) the top routes globally without overflow, with setup at +11.7 ps.
-Its detailed routing has not finished, so the top has no GDS and no full
-sign-off run yet. The RTL is frozen at commit `beab8e4` (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The partition is routed to GDS and passes
+its full sign-off run (run P6, SIGNOFF PASS): a change in its clock tree took
+the north port registers, which P4 and P5 clocked up to 54 ps after the mean,
+to within 26 ps. The top (run T6) is built again from synthesis on the views of
+the earlier partition run P5, with the south band at 27.0 um. Its global route
+has no overflow, with setup at +10.7 ps on global-route parasitics, and its
+detailed routing had not finished when this was written, so the top has no
+GDS and no full sign-off run yet. The RTL is frozen at commit `beab8e4`
+(`runs/rtl_freeze.rst`).
 
-![Routed partition, run P3: SRAM stacks on both edges, M4 and M5](runs/feu_channel_route.png)
+![Routed partition, run P6: SRAM stacks on both edges, M4 and M5 wires, fill in the dark areas](runs/feu_channel_route.png)
 
 ## Targets and results
 
@@ -32,27 +31,28 @@ figure, with the run that produced it (records in `runs/`, table in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Chirp pair processing time (worst case) | 25,600 cycles | 24,131 cycles | bench workload, `bench_pair_cycles` (P5) |
-| Estimator pass | 560 cycles | 548 cycles | bench workload, `bench_pass_cycles` (P5) |
-| Partition setup, SS, extracted | WNS 0 | +25.7 ps | sign-off P5 |
-| Partition hold, SS to FF, both modes | 0 | +5.4 ps | sign-off P5 |
-| Partition clock latency, skew | 240 ps, 40 ps (plan budgets) | 222 ps, 36.3 ps (P3); P5 fails port skew, 53.8 ps | sign-off P3, P5 |
-| Partition routing, DRC, LVS | no marker | pass (P5); P3 had 2 M4 spacing markers | sign-off P3, P5 |
-| Partition static IR drop | 1.0% | 0.48% (P3) | sign-off P3 |
-| Partition utilization | 54% | 48.9% (own check, 52 to 56% band) | P5 |
-| Hold buffers, partition | under 10% of cell area | 1.86% | own check, P5 |
-| SLVT share, partition | at most 35% of cells | 22.2% | own check, P5 |
-| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off P5 |
-| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 18 of 20 | T3 |
+| Chirp pair processing time (worst case) | 25,600 cycles | 24,131 cycles | bench workload, `bench_pair_cycles` (P6) |
+| Estimator pass | 560 cycles | 548 cycles | bench workload, `bench_pass_cycles` (P6) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off P6 |
+| Partition setup, SS, extracted | WNS 0 | +13.9 ps | sign-off P6 |
+| Partition hold, SS to FF, both modes | 0 | +5.3 ps | sign-off P6 |
+| Partition clock latency, skew, port skew | 240 ps, 40 ps (plan budgets), 50 ps | 221.7 ps, 37.5 ps, 26.2 ps | sign-off P6 |
+| Partition routing, DRC, LVS | no marker | pass | sign-off P6 |
+| Partition static IR drop | 1.0% | 0.57% | sign-off P6 |
+| Partition utilization | 54% | 49.0% (own check, 52 to 56% band) | P6 |
+| Hold buffers, partition | under 10% of cell area | 2.15% | own check, P6 |
+| SLVT share, partition | at most 35% of cells | 22.0% | own check, P6 |
+| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off P6 |
+| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | M1 |
 | Coverage, lines and branches | 90% | top 99.84% and 99.56%, partition 99.77% and 99.81% | C1 |
-| Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5 |
+| Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5, P6 |
 | Scan shift, top | every chain | 35 chains shift correctly on the placed netlist, whose trace found scan_out[34:32] driven twice (fixed in the top's scan stage, not simulated again); routed netlist missing | gate simulation record |
 | Four-state simulation | no unknown control output | pass | gate simulation record |
 | Top trunk, spread of the partition pins | 20 ps | 0.5 ps at SS, 0.4 ps at FF (placement parasitics) | T4 |
 | Top setup and hold after the tree | 0 | setup +21.4 ps SS, hold +4.5 ps FF (placement parasitics) | T4 |
 | Channels between partitions | at most 12 um | 10.03 um | T2 |
 | SLVT share, top | at most 35% of cells | 16.8% | T2 |
-| Partition size | 52,000 cells | 45,251 cells synthesized | P5 |
+| Partition size | 52,000 cells | 45,251 cells synthesized | P6 |
 | Top size | 28,000 cells | 23,030 cells synthesized | S2 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
 | Flat setup and hold with parasitics | 0 | not run: the top is not routed | |
@@ -148,11 +148,14 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
   497 ps (run T4). A false path would remove the bound that sign-off
   requires, so the fix needs a smaller scan-enable budget or a scan enable of
   its own for the `ring_clk` domain.
-- The partition's clock tree of P4 and P5 clocks the north port registers up
-  to 54 ps after the mean (run P3, with the same tree settings, kept them
-  within 21 ps), and one leaf has a clock slew of 94 ps at TT.
-- The partition's routed utilization is 48.9%, below the 54% that the
-  outline was sized for.
+- The top of run T6 is built on the views of partition run P5, whose
+  sign-off run fails the clock check. Partition run P6, which passes, came
+  after T6 had started, so the top has yet to be built on it.
+- The central section, 40 um wide between partitions 3 and 4, is the densest
+  part of the top's first global route in run T6, and T6's detailed routing
+  took five hours of its stage.
+- The partition's routed utilization is 49.0% (run P6), below the 54% that
+  the outline was sized for.
 - Both levels are far above their planned cell counts. The partition's outline
   is therefore 92.88 x 185.76 um instead of 78 x 156 um, and the top strip is
   891.6 x 228.2 um instead of 755 x 182 um.
@@ -171,20 +174,22 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
   reset inside a model case are not covered by any case.
 - The mutant check passes at the partition (27 of 30 over all modules, 19 of
   20 in control logic) but not at the top, whose draw catches 24 of 30 against
-  a bar of 26 (control 18 of 20). The six survivors change idle pipeline flags'
-  reset values, an unreachable bit of the clamp compare, the engine clock
-  gate's enable, a compare bit of the pass-time maximum and the solver's
-  amplitude hold; the item is open in `signoff/pending`.
+  a bar of 26 (control 19 of 20, run M1). The six survivors change no port
+  value in any reachable state (reasons in `runs/top_mutants.rst`), but the
+  command's proof does not decide them at the top's size; the item is open
+  in `signoff/pending`. The solver test relies on equal return times in every
+  partition and does not cover a lone pair on the beam just served.
 - A seed one to two bins from its tone converges on a sidelobe in 29% of
   starts (specification, section 5.9); the design relies on seeds within half
   a bin.
 - In the placed partition the capture logic lies between the SRAM stacks, not
   along the north edge as planned.
-- The SRAM clock pins are balanced on placement estimates at SS only. With
-  extracted parasitics they lie -11.0 to +0.6 ps from the flops' mean in run
-  P3 but -17.8 to +28.3 ps in P5, against the plan's 10 ps, since a tap far
-  from the pin adds wire delay that does not scale with the cells from SS to
-  FF.
+- The SRAM clock pins and the clock leaves are balanced on placement
+  estimates at SS only. With extracted parasitics the SRAM pins lie -11.0 to
+  +0.6 ps from the flops' mean in run P3, -17.8 to +28.3 ps in P5 and -16.5
+  to +7.8 ps in P6, against the plan's 10 ps. The global router takes a clock
+  net with a register on it as a signal net, and one level-2 net of P6 without
+  a register still has 111 um of M3 in its guides, for a reason not found.
 - The top's station delay chains are tuned at SS. At FF the north stations
   launch 30 to 35 ps early against the partition's port flops, which hold
   repair covers with buffers (run T4).
