@@ -196,3 +196,48 @@ was +10.7 ps and hold -1.2 ps on global-route parasitics. On those parasitics
 the partition pins arrive at 239.8 to 241.7 ps at SS (216 ps on placement
 estimates), the central section 17.8 ps before the stations' mean, and two
 south stations 20 to 25 ps after their targets.
+
+Detailed routing of T6 started from that global route at 8 threads (peak
+25.7 GB). Its iterations are listed below, from ``build/kolding_feu_t6/route/route.log``.
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          26,761      30.4
+1          7,540       39.4
+2          6,639       28.7
+3          1,338       24.8
+4          594         16.2
+5          424         16.5
+6          300         16.3
+7          244         14.2
+=========  ==========  =======
+
+From the fourth iteration on, each one took about a quarter of the open
+violations in a quarter of an hour. The router stops only when none is left
+or after 64 iterations, and writes no database before that, so this record
+holds no routed figure of T6. The first global route's congestion map
+(``build/kolding_feu_t6/pictures/congestion.png``) is densest in the central
+section, which is 40 um wide and holds the pair solver, the ring node and the
+point FIFO (6,439 flops), and in the south band beside it. Where the
+remaining violations lie is known only from the router's report at its end.
+
+Run T7: the top on the views of P6
+----------------------------------
+
+Run T7 repeats T6 on the views of partition run P6 (north port flops at
+189.2 ps, south at 170.7 ps at SS), from T6's synthesis. After the tree the
+partition pins lie within 0.6 ps of each other at SS and 0.5 ps at FF, the
+central section 1.4 ps after the stations' mean, and the stations -3.7 to
++8.6 ps from their targets at SS. The tree stage placed 4,461 hold buffers
+(4.85% of the cell area). After the tree, setup in the functional mode is
++32.5 ps at SS and hold -4.0 ps at FF on placement parasitics
+(``corner_timing.tcl``); the shift mode misses setup by 396.9 ps at SS, the crossing of
+``scan_en`` into the ``ring_clk`` flops, as in T4.
+
+T7's global route has no overflow before or after repair. After the repair,
+setup is +10.3 ps and hold -1.4 ps on global-route parasitics, as in T6. There
+the partition pins arrive at 239.8 to 241.7 ps at SS and the stations beside
+the central section run late: south stations 3 and 4 at +28.7 and +37.5 ps
+against their targets. T7 was stopped at the start of detailed routing,
+since a second router of this size does not fit in memory beside T6's.

@@ -17,8 +17,10 @@ the north port registers, which P4 and P5 clocked up to 54 ps after the mean,
 to within 26 ps. The top (run T6) is built again from synthesis on the views of
 the earlier partition run P5, with the south band at 27.0 um. Its global route
 has no overflow, with setup at +10.7 ps on global-route parasitics, and its
-detailed routing had not finished when this was written, so the top has no
-GDS and no full sign-off run yet. The RTL is frozen at commit `beab8e4`
+detailed routing had 244 violations open after eight iterations and five
+hours when this was written, so the top has no GDS and no full sign-off run
+yet. Run T7 builds the top's trees on P6's views and routes it globally with
+no overflow. The RTL is frozen at commit `beab8e4`
 (`runs/rtl_freeze.rst`).
 
 ![Routed partition, run P6: SRAM stacks on both edges, M4 and M5 wires, fill in the dark areas](runs/feu_channel_route.png)
@@ -56,8 +58,8 @@ figure, with the run that produced it (records in `runs/`, table in
 | Top size | 28,000 cells | 23,030 cells synthesized | S2 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
 | Flat setup and hold with parasitics | 0 | not run: the top is not routed | |
-| Top global routing | no overflow | 0 overflow, setup +11.7 ps, hold +0.7 ps (global-route parasitics) | T5 |
-| Top detailed routing, GDS, sign-off | | not reached | T5 |
+| Top global routing | no overflow | 0 overflow, setup +10.7 ps, hold -1.2 ps (global-route parasitics) | T6 |
+| Top detailed routing, GDS, sign-off | | 244 violations open after eight iterations, unfinished | T6 |
 
 ## Required tools
 
@@ -139,10 +141,10 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
 - `signoff/pending` lists every known miss with its figure and run.
 - The top is not routed to GDS. A south band of 13.2 um could not carry the
   result and status buses of eight partitions to the center (run T4); at
-  27.0 um the global route has no overflow (run T5), and detailed routing is
-  the next step. Until the top is routed, its GDS, its full sign-off run, the
-  views of the top, the flat timing and flat clock checks, and the scan
-  shift of the routed top cannot run.
+  27.0 um the global route has no overflow (runs T5 to T7), and T6's detailed
+  routing had not ended. Until the top is routed, its GDS, its full sign-off
+  run, the views of the top, the flat timing and flat clock checks, and the
+  scan shift of the routed top cannot run.
 - In shift mode, `scan_en` launched on `clk` into the `ring_clk` flops falls
   under the 1.0 ns crossing bound, and the top after its tree misses it by
   497 ps (run T4). A false path would remove the bound that sign-off
@@ -153,7 +155,8 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
   after T6 had started, so the top has yet to be built on it.
 - The central section, 40 um wide between partitions 3 and 4, is the densest
   part of the top's first global route in run T6, and T6's detailed routing
-  took five hours of its stage.
+  converged slowly: 244 violations were open after eight iterations and five
+  hours at 8 threads.
 - The partition's routed utilization is 49.0% (run P6), below the 54% that
   the outline was sized for.
 - Both levels are far above their planned cell counts. The partition's outline
