@@ -116,6 +116,26 @@ Without the ring reset the ring controls still settle, because each ring
 output register copies its input, and the failure shows as read data from the
 unreset status shadow. ``four-state-broken`` passes only when both runs fail.
 
+Later netlists
+--------------
+
+The same targets were run on later netlists, with the chain lists of the runs
+that made them.
+
+==========================================  ==========================  ======
+Netlist                                     Chains                      Result
+==========================================  ==========================  ======
+partition P6, final (``scan-sim-channel``)  4 of 742                    PASS
+top T6, written from its global-route       35, partitions from P5's    PASS
+database (``scan-sim-top``)                 final netlist
+==========================================  ==========================  ======
+
+In T6 the trace finds no fault, so the scan stage's fix of the doubly driven
+``scan_out[34:32]`` holds, and chains 32 to 34 shift 4,318, 4,319 and 1,223
+flops as listed. A first T6 run given the partition chain list of P3 instead
+of P5's failed in the trace (chains 0 and 3 end on other flops), as it
+should. T6's routed netlist does not exist yet.
+
 Run times
 ---------
 

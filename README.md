@@ -48,12 +48,13 @@ figure, with the run that produced it (records in `runs/`, table in
 | Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | M1 |
 | Coverage, lines and branches | 90% | top 99.84% and 99.56%, partition 99.77% and 99.81% | C1 |
 | Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5, P6 |
-| Scan shift, top | every chain | 35 chains shift correctly on the placed netlist, whose trace found scan_out[34:32] driven twice (fixed in the top's scan stage, not simulated again); routed netlist missing | gate simulation record |
+| Scan shift, top | every chain | 35 chains of 742 to 4,319 flops pass on T6's global-route netlist, trace without fault; routed netlist missing | T6, gate simulation record |
 | Four-state simulation | no unknown control output | pass | gate simulation record |
 | Top trunk, spread of the partition pins | 20 ps | 0.5 ps at SS, 0.4 ps at FF (placement parasitics) | T4 |
 | Top setup and hold after the tree | 0 | setup +21.4 ps SS, hold +4.5 ps FF (placement parasitics) | T4 |
-| Channels between partitions | at most 12 um | 10.03 um | T2 |
-| SLVT share, top | at most 35% of cells | 16.8% | T2 |
+| Channels between partitions | at most 12 um | 10.06 um | T6 |
+| SLVT share, top | at most 35% of cells | 13.3% (global-route database) | T6 |
+| Hold buffers, top | under 10% of cell area | 5.45% (global-route database) | T6 |
 | Partition size | 52,000 cells | 45,251 cells synthesized | P6 |
 | Top size | 28,000 cells | 23,030 cells synthesized | S2 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
