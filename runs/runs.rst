@@ -39,8 +39,8 @@ T5    kolding_feu  global route     T4, 27 um south band       +11.7      0     
 P6    feu_channel  GDS, sign-off    frozen, leaf balancing     +13.9      0            +5.3     0         0      5,580 um2, sign-off   channel_route
                                                                                                                  PASS
 M1    kolding_feu  mutants          frozen, solver test        n/a        n/a          n/a      n/a       n/a    24 of 30, 19 of 20    top_mutants
-T6    kolding_feu  detailed route   frozen, on P5 views        +10.7      0            -1.2     0         244    routing unfinished    top_route
-                                                                                                                 at iteration 8
+T6    kolding_feu  detailed route   frozen, on P5 views        +10.7      0            -1.2     0         98     routing unfinished    top_route
+                                                                                                                 at iteration 12
 T7    kolding_feu  global route     frozen, on P6 views        +10.3      0            -1.4     0         n/a    stopped before        top_route
                                                                                                                  detailed routing
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  =====  ====================  ==================
@@ -73,7 +73,7 @@ placement estimates, but global routing does not converge (record
 without overflow. P6 changes the partition's clock tree and passes the full
 sign-off run. The picture is P6 routed. T6 rebuilds the top on P5's views
 and T7 on P6's; both route globally without overflow, and T6's detailed
-routing had 244 violations open after eight iterations and five hours when
+routing had 98 violations open after twelve iterations and 4.2 hours when
 this table was written. T6 and T7 figures are on global-route parasitics, and
 their DRC column counts the router's open violations.
 

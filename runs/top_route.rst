@@ -211,10 +211,14 @@ Iteration  Violations  Minutes
 5          424         16.5
 6          300         16.3
 7          244         14.2
+8          192         17.1
+9          161         14.7
+10         106         16.3
+11         98          17.7
 =========  ==========  =======
 
-From the fourth iteration on, each one took about a quarter of the open
-violations in a quarter of an hour. The router stops only when none is left
+From the fourth iteration on, each one took a sixth to a third of the open
+violations in about a quarter of an hour, whatever their number. The router stops only when none is left
 or after 64 iterations, and writes no database before that, so this record
 holds no routed figure of T6. The first global route's congestion map
 (``build/kolding_feu_t6/pictures/congestion.png``) is densest in the central

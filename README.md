@@ -17,7 +17,7 @@ the north port registers, which P4 and P5 clocked up to 54 ps after the mean,
 to within 26 ps. The top (run T6) is built again from synthesis on the views of
 the earlier partition run P5, with the south band at 27.0 um. Its global route
 has no overflow, with setup at +10.7 ps on global-route parasitics, and its
-detailed routing had 244 violations open after eight iterations and five
+detailed routing had 98 violations open after twelve iterations and 4.2
 hours when this was written, so the top has no GDS and no full sign-off run
 yet. Run T7 builds the top's trees on P6's views and routes it globally with
 no overflow. The RTL is frozen at commit `beab8e4`
@@ -60,7 +60,7 @@ figure, with the run that produced it (records in `runs/`, table in
 | Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
 | Flat setup and hold with parasitics | 0 | not run: the top is not routed | |
 | Top global routing | no overflow | 0 overflow, setup +10.7 ps, hold -1.2 ps (global-route parasitics) | T6 |
-| Top detailed routing, GDS, sign-off | | 244 violations open after eight iterations, unfinished | T6 |
+| Top detailed routing, GDS, sign-off | | 98 violations open after twelve iterations, unfinished | T6 |
 
 ## Required tools
 
@@ -156,7 +156,7 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
   after T6 had started, so the top has yet to be built on it.
 - The central section, 40 um wide between partitions 3 and 4, is the densest
   part of the top's first global route in run T6, and T6's detailed routing
-  converged slowly: 244 violations were open after eight iterations and five
+  converged slowly: 98 violations were open after twelve iterations and 4.2
   hours at 8 threads.
 - The partition's routed utilization is 49.0% (run P6), below the 54% that
   the outline was sized for.
