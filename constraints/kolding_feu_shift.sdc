@@ -61,8 +61,11 @@ set_output_delay {*}$core -min 0    $core_scan_outputs
 
 # scan_en switches between shift and capture cycles, so its transitions are
 # timed at every scan flop and clock gate. It is launched on clk, and the
-# crossing bound below holds its paths into the ring_clk flops.
-set_input_delay {*}$core -max 400 [get_ports scan_en]
+# crossing bound below holds its paths into the ring_clk flops. That bound
+# counts from the mean arrival at the clk flops, about 440 ps after the clock
+# port at the top, so an outside budget of 400 ps left no time for the
+# buffer tree to the ring_clk flops (run T7). Its budget is 100 ps.
+set_input_delay {*}$core -max 100 [get_ports scan_en]
 set_input_delay {*}$core -min 0   [get_ports scan_en]
 
 # ------------------------------------------------------------------------

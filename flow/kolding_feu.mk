@@ -4,7 +4,8 @@
 
 TOP_BUILD    ?= $(BUILD)/kolding_feu
 TOP_THREADS  ?= 4
-TOP_ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_ITERATIONS ?= 8
 TOP_ORFS     := $(ROOT)/$(TOP_BUILD)/orfs
 TOP_RESULTS  := $(TOP_ORFS)/results/asap7/kolding_feu/base
 TOP_SCRIPTS  := flow/kolding_feu
@@ -111,7 +112,7 @@ $(TOP_BUILD)/cts/kolding_feu.odb: $(TOP_BUILD)/cts/central.odb $(TOP_TREE_SCRIPT
 $(TOP_BUILD)/route/kolding_feu.odb: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/route.tcl
 	mkdir -p $(@D)
 	set -o pipefail; TOP_BUILD=$(TOP_BUILD) CHANNEL_LIB=$(CHANNEL_LIB) CHANNEL_LIB_FF=$(CHANNEL_LIB_FF) \
-	    CHANNEL_ARRIVAL=$(CHANNEL_ARRIVAL) ROUTE_THREADS=$(TOP_ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
+	    CHANNEL_ARRIVAL=$(CHANNEL_ARRIVAL) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) QT_QPA_PLATFORM=offscreen \
 	    env time -f 'route: %e s, %M kB' openroad -gui -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) \
 	    $(TOP_SCRIPTS)/route.tcl 2>&1 | tee $(@D)/route.log
 

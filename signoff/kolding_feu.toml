@@ -91,7 +91,7 @@ driver   = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name     = ["scan_en"]
 modes    = ["shift"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -140,7 +140,14 @@ if {$violations > 0} {
 # Detailed routing
 # ------------------------------------------------------------------------
 
-detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbose 1
+# The router stops after ROUTE_ITERATIONS iterations (make variable
+# TOP_ROUTE_ITERATIONS) and writes its database whatever is left open, so
+# that the stage ends in a bounded time; the sign-off command's drc check
+# judges what is left. A report of the open violations is written after
+# every iteration (route_drc.rpt-N), so that their places can be read while
+# the router runs.
+detailed_route -output_drc $out/route_drc.rpt -output_maze $out/maze.log -verbose 1 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 1
 
 set violations [check_antennas -report_file $out/antenna.rpt]
 puts "Antenna violations after detailed routing: $violations"
