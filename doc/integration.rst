@@ -69,7 +69,11 @@ domain does to the other are given in the Kolding-FEU specification, sections
 
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. The block has
 35 scan chains, numbered as in the Kolding-FEU interface, section 1. The flops
-of the two reset synchronizers are not on any chain.
+of the two reset synchronizers are not on any chain. ``scan_en`` is launched
+on ``clk`` with an input delay of at most 100 ps from the mean clock arrival,
+and reaches the ``ring_clk`` flops within the 1.0 ns crossing bound. The
+``scan_in`` and ``scan_out`` ports get 4.0 ns each way against the clock of
+their chain.
 
 4  Register ring
 ================

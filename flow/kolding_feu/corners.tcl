@@ -42,14 +42,16 @@ foreach {corner tag partition_lib} [list ss SS $::env(CHANNEL_LIB) ff FF $::env(
 
 # The functional mode holds scan_en at 0, which would leave the shift
 # paths without hold repair. It is freed and timed as in shift: launched
-# on clk with the shift budget, over ten core cycles at the clk flops, and
-# within the functional constraints' 1 ns crossing bound, which overrides
-# the multicycle path, at the ring_clk flops. Until run T7 the crossing
-# was cut here by false paths, and repair never saw it.
+# on clk with the shift budget (100 ps at most, 0 at least), over ten core
+# cycles at the clk flops, and within the functional constraints' 1 ns
+# crossing bound, which overrides the multicycle path, at the ring_clk
+# flops. Until run T7 the crossing was cut here by false paths, and repair
+# never saw it.
 proc free_scan_enable {} {
     set scan_enable [get_ports scan_en]
     unset_case_analysis $scan_enable
-    set_input_delay {*}[at_mean_arrival clk] 100 $scan_enable
+    set_input_delay {*}[at_mean_arrival clk] -max 100 $scan_enable
+    set_input_delay {*}[at_mean_arrival clk] -min 0   $scan_enable
     set_multicycle_path 10 -setup -from $scan_enable
     set_multicycle_path 9  -hold  -from $scan_enable
 }

@@ -13,7 +13,8 @@ set_dont_use $dont_use
 # as in shift: ten core cycles to the core flops, and the 1 ns crossing
 # bound, which overrides the multicycle path, to the ring_clk flops.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 100 [get_ports scan_en]
+set_input_delay -clock clk -max 100 [get_ports scan_en]
+set_input_delay -clock clk -min 0   [get_ports scan_en]
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9  -hold  -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
