@@ -1,4 +1,4 @@
-Runs P3 to P5: partition clock tree, routing, GDS and sign-off
+Runs P3 to P7: partition clock tree, routing, GDS and sign-off
 ==============================================================
 
 Run P3 takes the placed partition of run P2 through the clock tree, global
@@ -241,9 +241,62 @@ area (1,643 buffers), SLVT 22.0% of the cells.
 
 The top of run T6 was built on P5's views, before P6 existed.
 
+P6 was built again on 2026-12-23 from commit ``9217544``, whose partition
+scripts are those of the first P6, on a machine whose build folder had been
+emptied (``make channel-final channel-views
+CHANNEL_BUILD=build/feu_channel_p6``, 8 threads, 1 hour 50 minutes with
+another run beside it). The arrivals repeat to the tenth of a picosecond
+(flops 159.2 to 196.6 ps, north ports 189.2 ps and south ports 170.7 ps on
+average at SS), and the full sign-off run (``-j 4``, 58 minutes beside other
+runs) again ends ``SIGNOFF PASS feu_channel: 29 passed`` with the figures of
+the table above. Run T8 is built on these views.
+
 The routed partition of P6 (``make channel-pictures``) shows the SRAM stacks
 on both edges, the M4 and M5 wires, and fill in the dark corners that the
 logic leaves empty at 49% utilization.
 
 .. image:: feu_channel_route.png
    :width: 300
+
+Run P7: outline for the utilization target
+------------------------------------------
+
+P6 routed at 49.0% utilization, below the 54% that the outline was sized
+for, because the floorplan allowed for 8 to 24% growth of the cell area from
+the scan netlist to routing and P6 grew by about 1.2% (48.4% to 49.0%).
+Run P7 sizes the core for 0 to 8% growth instead, with the core set for +4%
+(``settings.tcl``); everything else is as in P6. The core shrinks from
+92.880 x 185.760 um to 89.424 x 179.280 um (die 91.584 x 181.440 um). P7 was
+built from P6's synthesized netlist, which the change does not touch
+(``make channel-final channel-views CHANNEL_BUILD=build/feu_channel_p7``).
+
+The full sign-off run (``signoff run signoff/feu_channel.toml -D
+build=build/feu_channel_p7 -j 3``, 66 minutes beside other runs) passed 28
+checks and failed only ``record``, on the two outline areas (core
+16,032 um2 and die 16,617 um2 against the recorded 17,253 and 17,860). These
+placement figures were then recorded (``--only placement,record --record``)
+and ``runs/signoff.csv`` holds them; no full run has been made since.
+
+==============  ===========  ===========
+Figure          P6           P7
+==============  ===========  ===========
+setup, SS       +13.9 ps     +10.1 ps
+hold, worst     +5.3 ps      +5.7 ps
+clock latency   221.7 ps     221.0 ps
+clock skew      37.5 ps      30.8 ps
+port skew       26.2 ps      18.3 ps
+clock slew, TT  37.2 ps      51.1 ps
+IR drop         0.57%        0.41%
+power           28.5 mW      28.5 mW
+utilization     49.0%        52.5%
+placed cells    45,956       45,393
+==============  ===========  ===========
+
+The extracted arrivals at SS (``final/clock_arrival.rpt``) are 155.9 to
+187.1 ps at the flops (mean 174.5 ps), 175.1 ps on average at the north port
+flops and 168.5 ps at the south ones. The SRAM clock pins lie at 161.3 to
+181.2 ps, -13.2 to +6.7 ps from the flops' mean, so one of the four is still
+outside the plan's 10 ps. The partition's own checks on P7: utilization 52.5%
+(PASS, band 52 to 56%), hold buffers 1.26% of the cell area (957 buffers),
+SLVT 22.5% of the cells, and the scan shift simulation of the final netlist
+passes all four chains.

@@ -1,9 +1,9 @@
 name,figure,value
 feu_channel,bench_pair_cycles,24131
 feu_channel,bench_pass_cycles,548
-feu_channel,cell_area_um2,5554.69
-feu_channel,core_area_um2,17253.4
-feu_channel,die_area_um2,17859.9
+feu_channel,cell_area_um2,5540.47
+feu_channel,core_area_um2,16031.9
+feu_channel,die_area_um2,16617
 feu_channel,excepted_endpoints,0
 feu_channel,exceptions,1
 feu_channel,hold_slack_ns,-0.011005
