@@ -271,7 +271,7 @@ built from P6's synthesized netlist, which the change does not touch
 (``make channel-final channel-views CHANNEL_BUILD=build/feu_channel_p7``).
 
 The full sign-off run (``signoff run signoff/feu_channel.toml -D
-build=build/feu_channel_p7 -j 3``, 66 minutes beside other runs) passed 28
+build=build/feu_channel_p7 -j 3``, 78 minutes beside other runs) passed 28
 checks and failed only ``record``, on the two outline areas (core
 16,032 um2 and die 16,617 um2 against the recorded 17,253 and 17,860). These
 placement figures were then recorded (``--only placement,record --record``)
