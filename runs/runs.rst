@@ -10,40 +10,44 @@ parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
 sign-off command recorded (``--record``) for the last run made with it, P4.
 
-====  ===========  ===============  =========================  =========  ===========  =======  ========  =====  ====================  ==================
-Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC    Area                  Record
-====  ===========  ===============  =========================  =========  ===========  =======  ========  =====  ====================  ==================
-S1    feu_channel  synthesis        W 14, 16, 18, one stage    n/a        n/a          n/a      n/a       n/a    47,014 to 48,450      channel_sizing
-                                                                                                                 cells
-P1    feu_channel  detail place     W 16, one-stage products   -128.1     -7,965.8     n/a      n/a       n/a    53,096 cells,         channel_place
-                                                                                                                 6,245.5 um2
-P2    feu_channel  detail place     W 14, two-stage products   +11.7      0            -0.2     0.194     n/a    44,033 cells,         channel_place
-                                                                                                                 5,453.4 um2
-S2    kolding_feu  synthesis        as P2                      n/a        n/a          n/a      n/a       n/a    23,030 cells,         channel_sizing
-                                                                                                                 4,071.9 um2
-T1    kolding_feu  global place     as P2                      n/a        n/a          n/a      diverged  n/a    n/a                   top_place
-T2    kolding_feu  detail place     as P2                      +0.3/+0.4  0            +9.3     0.097     n/a    27,863 cells          top_place
-T3    both         bench, mutants   as P2                      n/a        n/a          n/a      n/a       n/a    pair 24,131 cycles,   yosys_read
-                                                                                                                 pass 548 cycles
-C1    both         coverage         frozen (beab8e4)           n/a        n/a          n/a      n/a       n/a    lines 99.84%,         coverage
-                                                                                                                 branches 99.56%
-P3    feu_channel  GDS, sign-off    frozen                     -9.1       -9.1         -27.1    0         2      45,489 cells,         channel_route
-                                                                                                                 5,580 um2
-P4    feu_channel  GDS, sign-off    frozen, P3 fixes           +25.7      0            -11.0    0         0      SRAM gap, port        channel_route
-                                                                                                                 buffers
-P5    feu_channel  GDS, sign-off    frozen, P4 with ECO        +25.7      0            +5.4     0         0      5,562 um2, fails      channel_route
-                                                                                                                 clocks only
-T4    kolding_feu  global route     frozen, on P3 views        +21.4      0            +4.5     8,766     n/a    6,565 um2 cells,      top_route
-                                                                                                                 no GDS
-T5    kolding_feu  global route     T4, 27 um south band       +11.7      0            +0.7     0         n/a    6,705 um2 cells       top_route
-P6    feu_channel  GDS, sign-off    frozen, leaf balancing     +13.9      0            +5.3     0         0      5,580 um2, sign-off   channel_route
-                                                                                                                 PASS
-M1    kolding_feu  mutants          frozen, solver test        n/a        n/a          n/a      n/a       n/a    24 of 30, 19 of 20    top_mutants
-T6    kolding_feu  detailed route   frozen, on P5 views        +10.7      0            -1.2     0         98     routing unfinished    top_route
-                                                                                                                 at iteration 12
-T7    kolding_feu  global route     frozen, on P6 views        +10.3      0            -1.4     0         n/a    stopped before        top_route
-                                                                                                                 detailed routing
-====  ===========  ===============  =========================  =========  ===========  =======  ========  =====  ====================  ==================
+====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
+Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
+====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
+S1    feu_channel  synthesis        W 14, 16, 18, one stage    n/a        n/a          n/a      n/a       n/a     47,014 to 48,450      channel_sizing
+                                                                                                                  cells
+P1    feu_channel  detail place     W 16, one-stage products   -128.1     -7,965.8     n/a      n/a       n/a     53,096 cells,         channel_place
+                                                                                                                  6,245.5 um2
+P2    feu_channel  detail place     W 14, two-stage products   +11.7      0            -0.2     0.194     n/a     44,033 cells,         channel_place
+                                                                                                                  5,453.4 um2
+S2    kolding_feu  synthesis        as P2                      n/a        n/a          n/a      n/a       n/a     23,030 cells,         channel_sizing
+                                                                                                                  4,071.9 um2
+T1    kolding_feu  global place     as P2                      n/a        n/a          n/a      diverged  n/a     n/a                   top_place
+T2    kolding_feu  detail place     as P2                      +0.3/+0.4  0            +9.3     0.097     n/a     27,863 cells          top_place
+T3    both         bench, mutants   as P2                      n/a        n/a          n/a      n/a       n/a     pair 24,131 cycles,   yosys_read
+                                                                                                                  pass 548 cycles
+C1    both         coverage         frozen (beab8e4)           n/a        n/a          n/a      n/a       n/a     lines 99.84%,         coverage
+                                                                                                                  branches 99.56%
+P3    feu_channel  GDS, sign-off    frozen                     -9.1       -9.1         -27.1    0         2       45,489 cells,         channel_route
+                                                                                                                  5,580 um2
+P4    feu_channel  GDS, sign-off    frozen, P3 fixes           +25.7      0            -11.0    0         0       SRAM gap, port        channel_route
+                                                                                                                  buffers
+P5    feu_channel  GDS, sign-off    frozen, P4 with ECO        +25.7      0            +5.4     0         0       5,562 um2, fails      channel_route
+                                                                                                                  clocks only
+T4    kolding_feu  global route     frozen, on P3 views        +21.4      0            +4.5     8,766     n/a     6,565 um2 cells,      top_route
+                                                                                                                  no GDS
+T5    kolding_feu  global route     T4, 27 um south band       +11.7      0            +0.7     0         n/a     6,705 um2 cells       top_route
+P6    feu_channel  GDS, sign-off    frozen, leaf balancing     +13.9      0            +5.3     0         0       5,580 um2, sign-off   channel_route
+                                                                                                                  PASS
+M1    kolding_feu  mutants          frozen, solver test        n/a        n/a          n/a      n/a       n/a     24 of 30, 19 of 20    top_mutants
+T6    kolding_feu  detailed route   frozen, on P5 views        +10.7      0            -1.2     0         98      routing unfinished    top_route
+                                                                                                                  at iteration 12
+T7    kolding_feu  global route     frozen, on P6 views        +10.3      0            -1.4     0         n/a     stopped before        top_route
+                                                                                                                  detailed routing
+P7    feu_channel  GDS, sign-off    frozen, core for +4%       +10.1      0            +5.7     0         0       52.5% utilization,    channel_route
+                                                                                                                  fails record only
+T8    kolding_feu  detailed route   frozen, on P6 views,       +9.1       0            +2.5     0         26,933  stopped in second     top_route
+                                    scan_en in ring domain                                                        iteration
+====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
 update purple, sequencer green, NCO yellow, canceller cyan, capture red. The
@@ -74,8 +78,12 @@ without overflow. P6 changes the partition's clock tree and passes the full
 sign-off run. The picture is P6 routed. T6 rebuilds the top on P5's views
 and T7 on P6's; both route globally without overflow, and T6's detailed
 routing had 98 violations open after twelve iterations and 4.2 hours when
-this table was written. T6 and T7 figures are on global-route parasitics, and
-their DRC column counts the router's open violations.
+this table was written. T6 to T8 figures are on global-route parasitics, and
+their DRC column counts the router's open violations. P7 sizes the
+partition's core for the growth that P6 showed and routes at 52.5%
+utilization. T8 repeats T7 with ``scan_en`` timed into the ``ring_clk``
+flops; its first detailed-routing iteration left 26,933 violations, 94% of
+them on M1 to M4, and it was stopped.
 
 .. image:: feu_channel_route.png
    :width: 250

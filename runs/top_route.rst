@@ -245,3 +245,92 @@ the partition pins arrive at 239.8 to 241.7 ps at SS and the stations beside
 the central section run late: south stations 3 and 4 at +28.7 and +37.5 ps
 against their targets. T7 was stopped at the start of detailed routing,
 since a second router of this size does not fit in memory beside T6's.
+
+Run T8: the top on P6's views, with scan_en timed into the ring domain
+----------------------------------------------------------------------
+
+Run T8 rebuilds the top from synthesis on the views of P6 as built again on
+2026-12-23 (record ``channel_route``), with two changes to the flow.
+
+- In shift mode ``scan_en`` now has an outside budget of 100 ps after the
+  mean clock arrival (400 ps before), in the shift constraints and in the
+  configuration's port entry, and the flow's tree and route stages time its
+  paths into the ``ring_clk`` flops under the functional constraints' 1 ns
+  crossing bound, where until T7 two false paths hid them from repair. The
+  bound counts from the mean arrival at the ``clk`` flops, about 440 ps at the
+  top, so 400 ps of budget had left no time for the buffer tree.
+- Detailed routing runs at 12 threads and stops after
+  ``TOP_ROUTE_ITERATIONS`` (5) iterations, writing its database whatever is
+  left open.
+
+Placement and the tree stage ran from commit ``c64f25e``. The place log was
+overwritten when a rebuild started after the next commit was stopped, so its
+figures are lost; that commit changed only the minimum input delay of
+``scan_en`` in placement, which repairs setup only, so the placed and tree
+databases were kept. The tree equals T7's: partition pins within 0.6 ps at
+SS and 0.5 ps at FF, the central section 1.4 ps after the stations' mean at
+SS, and 4,461 hold buffers (4.85% of the cell area). Setup repair after the
+tree took the ``scan_en`` paths into the ring node from -399.8 ps to
++10.6 ps. After the tree (``corner_timing.tcl``, placement parasitics):
+
+======  =====  ==========  ===========
+Mode    Check  SS (ps)     FF (ps)
+======  =====  ==========  ===========
+func    setup  +32.5       +243.8
+func    hold   +5.4        -4.0
+shift   setup  +28.7       +344.4
+shift   hold   -40.1       -35.7
+======  =====  ==========  ===========
+
+Shift setup was -396.9 ps in T7. The shift hold misses are ``scan_en`` into
+core flops clocked late (``u_seed_router``), because the tree stage still set
+the minimum input delay of ``scan_en`` equal to its 100 ps maximum where the
+shift constraints give 0. The route stage ran from commit ``3efd2b0``, which
+sets the minimum to 0 in the flow.
+
+The first global route had no overflow, with setup -25.2 ps and hold
+-40.5 ps on global-route parasitics. Repair added 364 buffers for slew on 191
+nets, mended 239 setup endpoints and placed 59 hold buffers, and the
+incremental route again had no overflow. Setup was then +9.1 ps and hold
++2.5 ps at SS. The route has 36,138 nets and 1,065.6 mm of wire, almost all of
+it on M2 to M4::
+
+   M2   1793911   452479   25.22%   0 / 0 / 0
+   M3   2242076   408129   18.20%   0 / 0 / 0
+   M4   1916033   493177   25.74%   0 / 0 / 0
+   M5   1653977   164444    9.94%   0 / 0 / 0
+   M6   2421906   168573    6.96%   0 / 0 / 0
+   M7   3337029    24889    0.75%   0 / 0 / 0
+
+The first iteration of detailed routing took 59 minutes at 12 threads (peak
+25.9 GB) and left 26,933 violations, about as many as T6's 26,761 at 8
+threads in 30 minutes. Of them 25,366 (94%) lie on M1 to M4 and the vias up
+to V4: end-of-line keep-out 8,094, shorts 4,976, rechecks 4,909, metal
+spacing 3,922, end-of-line spacing 1,798 and cut spacing 1,548. Of the
+976.3 mm of wire routed then, 769.9 mm lie on M2 to M4, 93.7 mm on M5,
+98.6 mm on M6 and 14.1 mm on M7. The run was stopped in its second iteration: at that pace
+five iterations would not have ended within the session, and T6 had shown
+hundreds of violations left after them. The cause points at the layer
+adjustments of the route stage, which leave M6 and M7 nearly empty and crowd
+the band routing onto M2 to M4, whose rules are the densest. T8 has no
+routed database.
+
+To judge a change at global route, T8's tree database was routed globally
+again in a session of its own (4 threads) with less of M2 and M3 kept for
+routing: adjustments of 0.55 on M2, 0.45 on M3, 0.25 on M4 and M5, 0.05 on
+M6 and 0.10 on M7, against 0.25, 0.25, 0.10, 0.25, 0.05 and 0.25. The route
+ended without overflow in 4.1 minutes, with 1,111.5 mm of wire (+4%), and
+setup on global-route parasitics went from -25.2 ps to +5.5 ps before repair
+(hold -28.9 ps, the shift paths of ``scan_en`` that repair then mends)::
+
+   M2   1000651   298905   29.87%   0 / 0 / 0
+   M3   1521747   336694   22.13%   0 / 0 / 0
+   M4   1713375   535162   31.23%   0 / 0 / 0
+   M5   1653977   237211   14.34%   0 / 0 / 0
+   M6   2421906   280082   11.56%   0 / 0 / 0
+   M7   4356571    69290    1.59%   0 / 0 / 0
+
+Demand on M2 fell by a third and on M3 by a sixth, and rose on M5 to M7, M7
+to 2.8 times. The route stage now uses these adjustments. A second trial
+with 0.70 on M2, 0.60 on M3, 0.30 on M4 and M5 and 0.05 on M6 and M7 was
+still removing overflow after ten rounds when this was written.
