@@ -333,4 +333,4 @@ setup on global-route parasitics went from -25.2 ps to +5.5 ps before repair
 Demand on M2 fell by a third and on M3 by a sixth, and rose on M5 to M7, M7
 to 2.8 times. The route stage now uses these adjustments. A second trial
 with 0.70 on M2, 0.60 on M3, 0.30 on M4 and M5 and 0.05 on M6 and M7 was
-still removing overflow after ten rounds when this was written.
+stopped in its twelfth round of overflow removal, unfinished.

@@ -12,16 +12,20 @@ and the pair solver in a central section.
 ![Placed top level: eight partitions, central section, station bands](runs/kolding_feu_place.png)
 
 The design is **not signed off**. The partition is routed to GDS and passes
-its full sign-off run (run P6, SIGNOFF PASS): a change in its clock tree took
-the north port registers, which P4 and P5 clocked up to 54 ps after the mean,
-to within 26 ps. The top (run T6) is built again from synthesis on the views of
-the earlier partition run P5, with the south band at 27.0 um. Its global route
-has no overflow, with setup at +10.7 ps on global-route parasitics, and its
-detailed routing had 98 violations open after twelve iterations and 4.2
-hours when this was written, so the top has no GDS and no full sign-off run
-yet. Run T7 builds the top's trees on P6's views and routes it globally with
-no overflow. The RTL is frozen at commit `beab8e4`
-(`runs/rtl_freeze.rst`).
+its full sign-off run (run P6, SIGNOFF PASS). Run P7 sizes its core for the
+growth that P6 showed and routes at 52.5% utilization (P6: 49.0%); its full
+sign-off run passes every check but the record of the two outline areas,
+which were then recorded. The top has no routed database, GDS or full
+sign-off run. Its global route has no overflow (runs T5 to T8), but detailed
+routing has not converged within a session: T6 had 98 violations left after
+twelve iterations and 4.2 hours, and T8 26,933 after its first iteration,
+94% of them on M1 to M4, where the route stage's layer adjustments had put
+79% of the wire. The route stage now keeps less of M2 and M3 and moves the
+long band routes up to M5 to M7 (record `top_route`), and run T9 builds the
+top on P7's views with it. In shift mode `scan_en` is now timed into the
+`ring_clk` flops by the flow, with a 100 ps outside budget, and the tree of T8
+meets that path with +28.7 ps at SS, where T7 missed it by 396.9 ps. The RTL
+is frozen at commit `beab8e4` (`runs/rtl_freeze.rst`).
 
 ![Routed partition, run P6: SRAM stacks on both edges, M4 and M5 wires, fill in the dark areas](runs/feu_channel_route.png)
 
@@ -36,22 +40,23 @@ figure, with the run that produced it (records in `runs/`, table in
 | Chirp pair processing time (worst case) | 25,600 cycles | 24,131 cycles | bench workload, `bench_pair_cycles` (P6) |
 | Estimator pass | 560 cycles | 548 cycles | bench workload, `bench_pass_cycles` (P6) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off P6 |
+| Partition sign-off, smaller core | SIGNOFF PASS | 28 checks pass, record fails on the outline areas (since recorded); setup +10.1 ps, hold +5.7 ps, skew 30.8 ps, port skew 18.3 ps, IR 0.41% | sign-off P7 |
 | Partition setup, SS, extracted | WNS 0 | +13.9 ps | sign-off P6 |
 | Partition hold, SS to FF, both modes | 0 | +5.3 ps | sign-off P6 |
 | Partition clock latency, skew, port skew | 240 ps, 40 ps (plan budgets), 50 ps | 221.7 ps, 37.5 ps, 26.2 ps | sign-off P6 |
 | Partition routing, DRC, LVS | no marker | pass | sign-off P6 |
 | Partition static IR drop | 1.0% | 0.57% | sign-off P6 |
-| Partition utilization | 54% | 49.0% (own check, 52 to 56% band) | P6 |
-| Hold buffers, partition | under 10% of cell area | 2.15% | own check, P6 |
-| SLVT share, partition | at most 35% of cells | 22.0% | own check, P6 |
+| Partition utilization | 54% | 52.5% (own check, 52 to 56% band); P6 49.0% | P7 |
+| Hold buffers, partition | under 10% of cell area | 1.26% (P6 2.15%) | own check, P7 |
+| SLVT share, partition | at most 35% of cells | 22.5% (P6 22.0%) | own check, P7 |
 | Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off P6 |
 | Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | M1 |
 | Coverage, lines and branches | 90% | top 99.84% and 99.56%, partition 99.77% and 99.81% | C1 |
-| Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5, P6 |
+| Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5, P6, P7 |
 | Scan shift, top | every chain | 35 chains of 742 to 4,319 flops pass on T6's global-route netlist, trace without fault; routed netlist missing | T6, gate simulation record |
 | Four-state simulation | no unknown control output | pass | gate simulation record |
 | Top trunk, spread of the partition pins | 20 ps | 0.5 ps at SS, 0.4 ps at FF (placement parasitics) | T4 |
-| Top setup and hold after the tree | 0 | setup +21.4 ps SS, hold +4.5 ps FF (placement parasitics) | T4 |
+| Top setup and hold after the tree | 0 | func: setup +32.5 ps SS, hold -4.0 ps FF; shift: setup +28.7 ps SS, hold -40.1 ps SS, mended in the route stage (placement parasitics) | T8 |
 | Channels between partitions | at most 12 um | 10.06 um | T6 |
 | SLVT share, top | at most 35% of cells | 13.3% (global-route database) | T6 |
 | Hold buffers, top | under 10% of cell area | 5.45% (global-route database) | T6 |
@@ -59,8 +64,8 @@ figure, with the run that produced it (records in `runs/`, table in
 | Top size | 28,000 cells | 23,030 cells synthesized | S2 |
 | Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
 | Flat setup and hold with parasitics | 0 | not run: the top is not routed | |
-| Top global routing | no overflow | 0 overflow, setup +10.7 ps, hold -1.2 ps (global-route parasitics) | T6 |
-| Top detailed routing, GDS, sign-off | | 98 violations open after twelve iterations, unfinished | T6 |
+| Top global routing | no overflow | 0 overflow, setup +9.1 ps, hold +2.5 ps (global-route parasitics) | T8 |
+| Top detailed routing, GDS, sign-off | | 98 violations open after twelve iterations, unfinished (T6); 26,933 after the first iteration, stopped (T8) | T6, T8 |
 
 ## Required tools
 
@@ -140,29 +145,23 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
 ## Open items
 
 - `signoff/pending` lists every known miss with its figure and run.
-- The top is not routed to GDS. A south band of 13.2 um could not carry the
-  result and status buses of eight partitions to the center (run T4); at
-  27.0 um the global route has no overflow (runs T5 to T7), and T6's detailed
-  routing had not ended. Until the top is routed, its GDS, its full sign-off
-  run, the views of the top, the flat timing and flat clock checks, and the
-  scan shift of the routed top cannot run.
-- In shift mode, `scan_en` launched on `clk` into the `ring_clk` flops falls
-  under the 1.0 ns crossing bound, and the top after its tree misses it by
-  497 ps (run T4). A false path would remove the bound that sign-off
-  requires, so the fix needs a smaller scan-enable budget or a scan enable of
-  its own for the `ring_clk` domain.
-- The top of run T6 is built on the views of partition run P5, whose
-  sign-off run fails the clock check. Partition run P6, which passes, came
-  after T6 had started, so the top has yet to be built on it.
-- The central section, 40 um wide between partitions 3 and 4, is the densest
-  part of the top's first global route in run T6, and T6's detailed routing
-  converged slowly: 98 violations were open after twelve iterations and 4.2
-  hours at 8 threads.
-- The partition's routed utilization is 49.0% (run P6), below the 54% that
-  the outline was sized for.
-- Both levels are far above their planned cell counts. The partition's outline
-  is therefore 92.88 x 185.76 um instead of 78 x 156 um, and the top strip is
-  891.6 x 228.2 um instead of 755 x 182 um.
+- The top is not routed to GDS. Its global route has no overflow (runs T5 to
+  T8), but detailed routing has not converged within a session (T6: 98
+  violations after twelve iterations and 4.2 hours; T8: 26,933 after the
+  first iteration, 94% on M1 to M4). Until the top is routed, its GDS, its
+  full sign-off run, the views of the top, the flat timing and flat clock
+  checks, and the scan shift of the routed top cannot run.
+- Detailed routing of the top stops after `TOP_ROUTE_ITERATIONS` (5)
+  iterations and writes its database with whatever is open, which the
+  sign-off command's drc check then judges.
+- The top's tree stage of T8 ran with the minimum input delay of `scan_en` at
+  its 100 ps maximum and left shift hold misses of -40.1 ps at SS; the route
+  stage, and every stage since, uses the shift constraints' minimum of 0.
+- The partition's SRAM clock pins lie -13.2 to +6.7 ps from its flops' mean
+  (run P7), so one of the four is outside the plan's 10 ps.
+- Both levels are far above their planned cell counts. The partition's core
+  is therefore 89.424 x 179.280 um instead of 78 x 156 um (run P7), and the
+  top strip on it is 864.0 x 221.7 um instead of 755 x 182 um.
 
 ## Known weaknesses
 
