@@ -334,3 +334,48 @@ Demand on M2 fell by a third and on M3 by a sixth, and rose on M5 to M7, M7
 to 2.8 times. The route stage now uses these adjustments. A second trial
 with 0.70 on M2, 0.60 on M3, 0.30 on M4 and M5 and 0.05 on M6 and M7 was
 stopped in its twelfth round of overflow removal, unfinished.
+
+Run T9: the top on P7's views, with the new layer adjustments
+-------------------------------------------------------------
+
+Run T9 builds the top on the views of partition run P7 (north port flops at
+175.1 ps, south at 168.5 ps at SS), from T8's synthesis, with the flow of
+commit ``e123149``: ``scan_en``'s shift minimum of 0 from placement on, and
+the route stage's new layer adjustments. The strip is 864.0 x 221.7 um with
+91.584 x 181.440 um partitions, 10.032 um channels and bands of 27.0 and
+13.23 um.
+
+After the tree the partition pins lie within 0.5 ps of each other at SS and
+0.4 ps at FF, the central section 5.5 ps after the stations' mean at SS, and
+the stations -3.7 to +7.4 ps from their targets. The tree stage placed 4,676
+hold buffers (5.13% of the cell area). Setup repair after the tree took the
+``scan_en`` paths into the ring node from -406.8 ps to met. For the first
+time every figure after the tree is met (``corner_timing.tcl``, placement
+parasitics):
+
+======  =====  ==========  ===========
+Mode    Check  SS (ps)     FF (ps)
+======  =====  ==========  ===========
+func    setup  +19.7       +234.1
+func    hold   +18.4       +2.8
+shift   setup  +24.7       +352.6
+shift   hold   +12.6       +2.8
+======  =====  ==========  ===========
+
+The first global route had no overflow and 1,019.7 mm of wire, with
+setup at -45.4 ps (TNS -5,017.8 ps) and hold at -13.8 ps on global-route
+parasitics::
+
+   M2    966681   263151   27.22%   0 / 0 / 0
+   M3   1471827   292920   19.90%   0 / 0 / 0
+   M4   1656649   496720   29.98%   0 / 0 / 0
+   M5   1597083   228716   14.32%   0 / 0 / 0
+   M6   2311898   289170   12.51%   0 / 0 / 0
+   M7   4094815    66521    1.62%   0 / 0 / 0
+
+Setup repair inside the incremental global route then stopped the stage with
+``GRT-0228`` (horizontal edge usage 65535 against a limit of 3300), an edge
+usage that had wrapped below zero in the router's incremental update. The
+route stage now repairs on the first route's parasitics and routes the
+repaired design again in full, and T9's route stage was started again from
+its tree database with that change.

@@ -84,7 +84,10 @@ report_tns
 # Incremental repair
 # ------------------------------------------------------------------------
 
-global_route -start_incremental -allow_congestion
+# Repair runs on the first route's parasitics, and the repaired design is
+# routed again in full. Run T9's incremental route during repair stopped with
+# GRT-0228, an edge usage that had wrapped below zero (65535), a fault of
+# the router's incremental update.
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 25} message]} {
@@ -92,20 +95,12 @@ if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 25} message]}
 }
 adopt_new_cells
 detailed_placement
-# The repair's buffers are routed incrementally. In run T6 that route
-# ended with overflow (GRT-0116) where the first route had none, so it
-# may end congested, and a full route follows if it does.
-global_route -end_incremental -allow_congestion -congestion_iterations 50 \
-    -congestion_report_file $out/congestion_repair.rpt
+file delete -force $out/congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt \
+    -verbose -allow_congestion
+write_guides $out/$design.guide
 set overflow [overflow_count $out/congestion_repair.rpt]
-puts "Global route cells with overflow after the incremental route: $overflow"
-if {$overflow > 0} {
-    file delete -force $out/congestion_reroute.rpt
-    global_route -congestion_iterations 50 -congestion_report_file $out/congestion_reroute.rpt \
-        -verbose -allow_congestion
-    set overflow [overflow_count $out/congestion_reroute.rpt]
-    puts "Global route cells with overflow after a full route: $overflow"
-}
+puts "Global route cells with overflow after repair: $overflow"
 
 estimate_parasitics -global_routing
 set groups       [clock_groups]
