@@ -379,3 +379,15 @@ usage that had wrapped below zero in the router's incremental update. The
 route stage now repairs on the first route's parasitics and routes the
 repaired design again in full, and T9's route stage was started again from
 its tree database with that change.
+
+In the second attempt repair ran on the first route's parasitics: 292
+buffers for slew on 147 nets, setup from -45.4 ps to -6.3 ps (91 endpoints
+left), and only 5 hold buffers, which left hold at -4.9 ps. The full route of
+the repaired design again had no overflow. On its parasitics setup is
++10.6 ps and hold -29.9 ps at SS in the functional mode, the partition pins
+lie within 4.2 ps of each other, and south stations 2, 4 and 5 run 18.2 to
+21.6 ps after their targets. Detailed routing started at 19:38 on
+2026-12-23 at 12 threads; it had not ended when this record was written, so
+T9 has no routed database yet. The hold miss is open: the route stage's
+hold repair placed 5 buffers and stopped at -4.9 ps, far below its buffer
+limit, for a reason not yet read from its log.
