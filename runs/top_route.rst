@@ -388,6 +388,9 @@ the repaired design again had no overflow. On its parasitics setup is
 lie within 4.2 ps of each other, and south stations 2, 4 and 5 run 18.2 to
 21.6 ps after their targets. Detailed routing started at 19:38 on
 2026-12-23 at 12 threads; it had not ended when this record was written, so
-T9 has no routed database yet. The hold miss is open: the route stage's
-hold repair placed 5 buffers and stopped at -4.9 ps, far below its buffer
-limit, for a reason not yet read from its log.
+T9 has no routed database yet. The hold miss is open. The route stage's hold
+repair placed 5 buffers and stopped at -4.9 ps with RSZ-0064 (not all hold
+checks repaired within margin), on scan-input pins, which the flow times at
+the functional 1 ns period while ``scan_en`` is free. The -29.9 ps after the
+full route is in the functional mode with ``scan_en`` held at 0; its path has
+not yet been read.
