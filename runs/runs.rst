@@ -47,7 +47,7 @@ P7    feu_channel  GDS, sign-off    frozen, core for +4%       +10.1      0     
                                                                                                                   fails record only
 T8    kolding_feu  detailed route   frozen, on P6 views,       +9.1       0            +2.5     0         26,933  stopped in second     top_route
                                     scan_en in ring domain                                                        iteration
-T9    kolding_feu  detailed route   frozen, on P7 views, M2    +10.6      0            -29.9    0         n/a     met after the tree;   top_route
+T9    kolding_feu  detailed route   frozen, on P7 views, M2    +10.6      0            -29.9    0         16,270  met after the tree;   top_route
                                     and M3 kept freer                                                             routing unfinished
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
@@ -89,8 +89,8 @@ them on M1 to M4, and it was stopped. T9 builds the top on P7's views with
 M2 and M3 kept freer for the cell pins; it meets every mode and corner after
 the tree; its repair in the incremental route stopped on a router fault,
 and its figures are those of the second attempt, which repairs first and
-routes again in full. Its detailed routing had not ended when this table was
-written.
+routes again in full. Its first detailed-routing iteration left 16,270
+violations, and routing had not ended when this table was written.
 
 .. image:: feu_channel_route.png
    :width: 250

@@ -394,3 +394,10 @@ checks repaired within margin), on scan-input pins, which the flow times at
 the functional 1 ns period while ``scan_en`` is free. The -29.9 ps after the
 full route is in the functional mode with ``scan_en`` held at 0; its path has
 not yet been read.
+
+The first iteration of T9's detailed routing took 51 minutes at 12 threads
+(peak 24.4 GB) and left 16,270 violations, 40% fewer than T8's 26,933, 86%
+of them on M1 to M4 and the vias up to V4. Of the 931.0 mm of wire routed
+then, 149.4 mm lie on M2 (T8: 248.3 mm), 173.8 mm on M3, 282.3 mm on M4,
+125.7 mm on M5, 163.6 mm on M6 (T8: 98.6 mm) and 36.2 mm on M7 (T8:
+14.1 mm). The second iteration was running when this record was written.
