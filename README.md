@@ -21,8 +21,10 @@ routing has not converged within a session: T6 had 98 violations left after
 twelve iterations and 4.2 hours, and T8 26,933 after its first iteration,
 94% of them on M1 to M4, where the route stage's layer adjustments had put
 79% of the wire. The route stage now keeps less of M2 and M3 and moves the
-long band routes up to M5 to M7 (record `top_route`), and run T9 builds the
-top on P7's views with it. In shift mode `scan_en` is now timed into the
+long band routes up to M5 to M7 (record `top_route`). Run T9 builds the
+top on P7's views with it: every mode and corner meets timing after the
+tree, and its first detailed-routing iteration left 16,270 violations, 40%
+fewer than T8's; its routing had not ended when this was written. In shift mode `scan_en` is now timed into the
 `ring_clk` flops by the flow, with a 100 ps outside budget, and the tree of T8
 meets that path with +28.7 ps at SS, where T7 missed it by 396.9 ps. The RTL
 is frozen at commit `beab8e4` (`runs/rtl_freeze.rst`).
@@ -65,7 +67,7 @@ figure, with the run that produced it (records in `runs/`, table in
 | Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
 | Flat setup and hold with parasitics | 0 | not run: the top is not routed | |
 | Top global routing | no overflow | 0 overflow, setup +9.1 ps, hold +2.5 ps (global-route parasitics) | T8 |
-| Top detailed routing, GDS, sign-off | | 98 violations open after twelve iterations, unfinished (T6); 26,933 after the first iteration, stopped (T8) | T6, T8 |
+| Top detailed routing, GDS, sign-off | | 98 violations open after twelve iterations, unfinished (T6); 26,933 after the first iteration, stopped (T8); 16,270 after the first iteration (T9) | T6, T8, T9 |
 
 ## Required tools
 
