@@ -24,7 +24,7 @@ TOP_SDC      := constraints/kolding_feu_func.sdc constraints/kolding_feu_shift.s
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-timing top-pictures \
-        top-cts top-route top-final
+        top-cts top-global-route top-route top-eco top-final
 
 top: top-timing
 
@@ -96,7 +96,9 @@ TOP_TREE_SCRIPTS := $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/fences.tcl $(TOP_S
 TOP_MODES        := func shift
 
 top-cts:   $(TOP_BUILD)/cts/kolding_feu.odb $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/cts/timing_$(mode).rpt)
+top-global-route: $(TOP_BUILD)/route/global_route.odb
 top-route: $(TOP_BUILD)/route/kolding_feu.odb
+top-eco:   $(TOP_BUILD)/eco/kolding_feu.odb
 top-final: $(TOP_BUILD)/final/kolding_feu.gds $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/final/timing_$(mode).rpt)
 
 $(TOP_BUILD)/cts/central.odb: $(TOP_BUILD)/place/kolding_feu.odb $(CHANNEL_LIB_FF) $(TOP_SCRIPTS)/corners.tcl \
@@ -107,13 +109,19 @@ $(TOP_BUILD)/cts/kolding_feu.odb: $(TOP_BUILD)/cts/central.odb $(TOP_TREE_SCRIPT
                                   $(TOP_SDC) $(wildcard $(CHANNEL_ARRIVAL))
 	$(call top_run,cts,cts)
 
-# Routing runs with the GUI off screen, which alone can write the
-# congestion map
-$(TOP_BUILD)/route/kolding_feu.odb: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/route.tcl
+# Global routing runs with the GUI off screen, which alone can write the
+# congestion map. Detailed routing starts from its database.
+$(TOP_BUILD)/route/global_route.odb: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/global_route.tcl
 	mkdir -p $(@D)
 	set -o pipefail; TOP_BUILD=$(TOP_BUILD) CHANNEL_LIB=$(CHANNEL_LIB) CHANNEL_LIB_FF=$(CHANNEL_LIB_FF) \
-	    CHANNEL_ARRIVAL=$(CHANNEL_ARRIVAL) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) QT_QPA_PLATFORM=offscreen \
-	    env time -f 'route: %e s, %M kB' openroad -gui -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) \
+	    CHANNEL_ARRIVAL=$(CHANNEL_ARRIVAL) QT_QPA_PLATFORM=offscreen \
+	    env time -f 'global_route: %e s, %M kB' openroad -gui -exit -no_init -no_splash -threads $(TOP_THREADS) \
+	    $(TOP_SCRIPTS)/global_route.tcl 2>&1 | tee $(@D)/global_route.log
+
+$(TOP_BUILD)/route/kolding_feu.odb: $(TOP_BUILD)/route/global_route.odb $(TOP_SCRIPTS)/route.tcl
+	set -o pipefail; TOP_BUILD=$(TOP_BUILD) CHANNEL_LIB=$(CHANNEL_LIB) CHANNEL_LIB_FF=$(CHANNEL_LIB_FF) \
+	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	    env time -f 'route: %e s, %M kB' openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) \
 	    $(TOP_SCRIPTS)/route.tcl 2>&1 | tee $(@D)/route.log
 
 # The map is written by the global route even when it overflows and the
@@ -124,7 +132,11 @@ $(TOP_BUILD)/pictures/congestion.png: $(TOP_BUILD)/route/congestion.csv $(TOP_SC
 	    -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) \
 	    -rd map=$(TOP_BUILD)/route/congestion.csv -rd png=$@ -r $(TOP_SCRIPTS)/congestion_picture.py
 
-$(TOP_BUILD)/final/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/final.tcl
+# Timing repair on the extracted routed top, routed in an ECO
+$(TOP_BUILD)/eco/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl $(TOP_SDC)
+	$(call top_run,eco,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+
+$(TOP_BUILD)/final/kolding_feu.odb: $(TOP_BUILD)/eco/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/final.tcl
 	$(call top_run,final,final)
 
 $(TOP_BUILD)/cts/timing_%.rpt: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_SCRIPTS)/corner_timing.tcl constraints/kolding_feu_%.sdc

@@ -1,4 +1,4 @@
-Runs P3 to P7: partition clock tree, routing, GDS and sign-off
+Runs P3 to P8: partition clock tree, routing, GDS and sign-off
 ==============================================================
 
 Run P3 takes the placed partition of run P2 through the clock tree, global
@@ -300,3 +300,38 @@ outside the plan's 10 ps. The partition's own checks on P7: utilization 52.5%
 (PASS, band 52 to 56%), hold buffers 1.26% of the cell area (957 buffers),
 SLVT 22.5% of the cells, and the scan shift simulation of the final netlist
 passes all four chains.
+
+Run P8: P7 rebuilt, full sign-off
+---------------------------------
+
+The build folder of P7 did not survive into the next session, so P8 builds
+the partition again from the same committed files (commit ``67a89a1``,
+``make channel-final channel-views`` at 8 threads), from synthesis on. It
+took 54 minutes to the views on an otherwise idle machine. Its extracted
+arrivals differ from P7's by up to 0.4 ps: at SS the flops lie at 155.7 to
+186.0 ps (mean 174.2 ps), the north port flops at 174.7 ps and the south
+ones at 168.5 ps on average, and at FF the north and south port flops at
+124.7 and 121.3 ps. The SRAM clock pins lie at 162.2 to 180.5 ps at SS,
+-12.0 to +6.3 ps from the flops' mean, so one of the four is outside the
+plan's 10 ps (``final/sram_arrival.rpt``).
+
+The full sign-off run (``signoff run signoff/feu_channel.toml -j 8
+--record``, 25 minutes) gave SIGNOFF PASS with 28 checks passed, and wrote
+its figures to ``runs/signoff.csv``, so its ``record`` check compared
+nothing:
+
+==============  ===========
+Figure          P8
+==============  ===========
+setup, SS       +16.6 ps
+hold, worst     +6.3 ps (FF)
+clock latency   220.9 ps
+clock skew      29.8 ps
+port skew       18.3 ps
+clock slew, TT  50.5 ps
+IR drop         0.41%
+power           28.4 mW
+utilization     52.5%
+==============  ===========
+
+The top of run T10 is built on P8's views.

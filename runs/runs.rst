@@ -8,7 +8,7 @@ Overflow is that of global placement up to T3 and of global routing from P3
 on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
-sign-off command recorded (``--record``) for the last run made with it, P4.
+sign-off command recorded (``--record``) for the last run made with it, P8.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -49,6 +49,8 @@ T8    kolding_feu  detailed route   frozen, on P6 views,       +9.1       0     
                                     scan_en in ring domain                                                        iteration
 T9    kolding_feu  detailed route   frozen, on P7 views, M2    +10.6      0            -29.9    0         16,270  met after the tree;   top_route
                                     and M3 kept freer                                                             routing unfinished
+P8    feu_channel  GDS, sign-off    frozen, P7 rebuilt         +16.6      0            +6.3     0         0       52.5% utilization,    channel_route
+                                                                                                                  SIGNOFF PASS
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

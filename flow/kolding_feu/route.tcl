@@ -1,127 +1,15 @@
 # ------------------------------------------------------------------------
-# route.tcl: global routing, repair, antennas and detailed routing
+# route.tcl: antennas and detailed routing from the global route
 # ------------------------------------------------------------------------
 
 source flow/kolding_feu/corners.tcl
-source flow/kolding_feu/fences.tcl
-source flow/kolding_feu/arrivals.tcl
 # Detailed routing takes most of the run: its thread count is pinned by the
 # make variable TOP_ROUTE_THREADS, so that a run repeats exactly
 set_thread_count $::env(ROUTE_THREADS)
 
-read_db [stage_db cts]
-set ::clock_tree_built 1
-read_sdc constraints/kolding_feu_func.sdc
-set_dont_use $dont_use
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set out   $build_dir/route
-file mkdir $out
-
-# scan_en is freed as in the tree stage, so that repair sees shift hold
-free_scan_enable
-set_max_fanout 32 [current_design]
-
-# ------------------------------------------------------------------------
-# Global routing
-# ------------------------------------------------------------------------
-
+read_db $build_dir/route/global_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# At the platform's flat 0.25 the first global route of run T4 overflowed
-# only on the horizontal layers, in a south band of 13.2 um; the band is now
-# 27.0 um. With M4 at 0.10 and M6 at 0.05, run T8 routed globally without
-# overflow but put 79% of its wire on M2 to M4 and under 2% on M7, and its
-# first detailed-routing iteration left 26,933 violations, 94% of them on M1
-# to M4. M2 and M3, whose rules are the densest and which the cell pins
-# need, therefore keep less of their tracks, and the long band routes go up:
-# on T8's tree, these values cut the demand on M2 by a third and nearly
-# tripled it on M7, with no overflow and +5.5 ps of setup before repair.
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.10
-
-file delete -force $out/congestion.rpt $out/congestion_repair.rpt
-pin_access
-
-# The route is kept even when it overflows, so that the congestion map
-# can be read. Detailed routing starts only without overflow.
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose -allow_congestion
-write_guides $out/$design.guide
-if {[gui::enabled]} {
-    gui::dump_heatmap Routing $out/congestion.csv
-}
-
-proc overflow_count {report} {
-    if {![file exists $report]} {
-        return 0
-    }
-    set channel [open $report]
-    set count [regexp -all {violation type} [read $channel]]
-    close $channel
-    return $count
-}
-set overflow [overflow_count $out/congestion.rpt]
-puts "Global route cells with overflow: $overflow"
-if {$overflow > 0} {
-    write_db $out/global_route.odb
-    error "global route overflows in $overflow cells, detailed routing not started"
-}
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# ------------------------------------------------------------------------
-# Incremental repair
-# ------------------------------------------------------------------------
-
-# Repair runs on the first route's parasitics, and the repaired design is
-# routed again in full. Run T9's incremental route during repair stopped with
-# GRT-0228, an edge usage that had wrapped below zero (65535), a fault of
-# the router's incremental update.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 25} message]} {
-    puts "Hold repair stopped: $message"
-}
-adopt_new_cells
-detailed_placement
-file delete -force $out/congestion_repair.rpt
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt \
-    -verbose -allow_congestion
-write_guides $out/$design.guide
-set overflow [overflow_count $out/congestion_repair.rpt]
-puts "Global route cells with overflow after repair: $overflow"
-
-estimate_parasitics -global_routing
-set groups       [clock_groups]
-set port_latency [read_port_latency $::env(CHANNEL_ARRIVAL) $placeholder_latency]
-write_clock_report $out/clock_global_route.rpt $groups $port_latency "global route"
-
-set_case_analysis 0 [get_ports scan_en]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-# Detailed routing starts only from a clean global route with timing
-# nearly met at SS
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-write_db $out/global_route.odb
-if {$overflow > 0} {
-    error "global route overflows in $overflow cells after repair, detailed routing not started"
-}
-if {$setup_slack < -25.0} {
-    error [format "setup slack %.1f ps at global route, below the -25 ps at which detailed routing starts" $setup_slack]
-}
+set out $build_dir/route
 
 # ------------------------------------------------------------------------
 # Antennas
@@ -152,3 +40,10 @@ puts "Antenna violations after detailed routing: $violations"
 
 write_db  [stage_db route]
 write_def $out/$design.def
+
+# Parasitics for the timing repair of the ECO stage, extracted after the
+# database is written, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$design.spef
+file delete $design.totCap

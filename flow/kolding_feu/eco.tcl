@@ -1,0 +1,106 @@
+# ------------------------------------------------------------------------
+# eco.tcl: timing repair on the routed top, and the router's leftovers
+# ------------------------------------------------------------------------
+
+source flow/kolding_feu/corners.tcl
+source flow/kolding_feu/fences.tcl
+source flow/kolding_feu/arrivals.tcl
+# The stage ends in detailed routing, whose thread count is pinned by the
+# make variable TOP_ROUTE_THREADS
+set_thread_count $::env(ROUTE_THREADS)
+
+read_db [stage_db route]
+read_spef -corner ss $build_dir/route/$design.spef
+read_spef -corner ff $build_dir/route/$design.spef
+set ::clock_tree_built 1
+read_sdc constraints/kolding_feu_func.sdc
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set out   $build_dir/eco
+file mkdir $out
+
+# Shift paths are repaired with the functional ones, as in the earlier
+# stages
+free_scan_enable
+set_max_fanout 32 [current_design]
+
+proc write_slacks {label} {
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "%s, functional mode: setup %.1f ps, hold %.1f ps" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    unset_case_analysis [get_ports scan_en]
+    puts [format "%s, scan_en free: setup %.1f ps, hold %.1f ps" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+write_slacks "Extracted, before the ECO"
+sta::redirect_file_begin $out/hold_before.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+report_check_types -max_slew -max_capacitance -violators
+
+# ------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+}
+
+global_route -start_incremental
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 5
+if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 5} message]} {
+    puts "Hold repair stopped: $message"
+}
+
+# Only new and resized cells move in legalisation
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } elseif {![[$inst getMaster] isBlock]} {
+        lappend moved $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "ECO cells placed or resized: [llength $moved]"
+
+# The wires of every net that touches a new or resized cell are routed
+# again
+set rerouted 0
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+}
+puts "Nets whose wires are routed again: $rerouted"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# The router also works on the violations that the route stage left open
+detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS)
+set violations [check_antennas -report_file $out/antenna.rpt]
+puts "Antenna violations after the ECO: $violations"
+
+write_db  [stage_db eco]
