@@ -4,7 +4,7 @@
 
 TOP_BUILD    ?= $(BUILD)/kolding_feu
 TOP_THREADS  ?= 4
-TOP_ROUTE_THREADS ?= 12
+TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_ITERATIONS ?= 5
 TOP_ORFS     := $(ROOT)/$(TOP_BUILD)/orfs
 TOP_RESULTS  := $(TOP_ORFS)/results/asap7/kolding_feu/base

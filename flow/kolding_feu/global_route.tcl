@@ -142,6 +142,9 @@ if {$hold_slack < 0.0} {
 set hold_added [expr {[llength [$block getInsts]] - $hold_before}]
 puts "Hold buffers added on the second route's parasitics: $hold_added"
 if {$hold_added > 0} {
+    # Without a fence of their own, the new buffers find no legal rows
+    # (DPL-0036 in the first attempt of run T10)
+    adopt_new_cells
     detailed_placement
     check_placement -verbose
     file delete -force $out/congestion_hold.rpt
