@@ -136,8 +136,11 @@ $(TOP_BUILD)/pictures/congestion.png: $(TOP_BUILD)/route/congestion.csv $(TOP_SC
 $(TOP_BUILD)/eco/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl $(TOP_SDC)
 	$(call top_run,eco,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
-$(TOP_BUILD)/final/kolding_feu.odb: $(TOP_BUILD)/eco/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/final.tcl
-	$(call top_run,final,final)
+# The final stage reads the ECO's database; TOP_FINAL_FROM=route takes the
+# routed database as it is, when the ECO cannot run
+TOP_FINAL_FROM ?= eco
+$(TOP_BUILD)/final/kolding_feu.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM)/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/final.tcl
+	$(call top_run,final,final,FINAL_FROM=$(TOP_FINAL_FROM))
 
 $(TOP_BUILD)/cts/timing_%.rpt: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_SCRIPTS)/corner_timing.tcl constraints/kolding_feu_%.sdc
 	$(call top_run,cts,corner_timing,TIMING_STAGE=cts TIMING_MODE=$*,_$*)

@@ -401,3 +401,44 @@ of them on M1 to M4 and the vias up to V4. Of the 931.0 mm of wire routed
 then, 149.4 mm lie on M2 (T8: 248.3 mm), 173.8 mm on M3, 282.3 mm on M4,
 125.7 mm on M5, 163.6 mm on M6 (T8: 98.6 mm) and 36.2 mm on M7 (T8:
 14.1 mm). The second iteration was running when this record was written.
+
+Run T10: the top on P8's views, route stage in three parts
+-----------------------------------------------------------
+
+The build folders of T9 and P7 did not survive into the next session. Run
+T10 builds the top from synthesis on the views of P8 (P7 rebuilt, north
+port flops at 174.7 ps and south ones at 168.5 ps at SS) with the flow of
+commit ``177e74e``, in which the route stage is split into a global-route
+stage, a detailed-routing stage and an ECO stage on extracted parasitics.
+The tree stage gave the same figures as T9's to the tenth of a picosecond:
+4,666 hold buffers (5.12% of the cell area), and on placement parasitics
+(``cts/timing_func.rpt``, ``cts/timing_shift.rpt``) setup +19.7 ps and hold
++18.4 ps at SS, hold +2.8 ps at FF, in both modes. Floorplan to the tree took
+21 minutes at 4 threads, 15 of them in the tree stage.
+
+Global route. The first route had no overflow, with setup at -44.8 ps (TNS
+-4,209 ps) and hold at -18.2 ps. Repair on its parasitics buffered 152
+nets for slew (304 buffers), met setup at +6.5 ps by resizing 50 cells, and
+placed one hold buffer, leaving -1.4 ps (``RSZ-0064``). The full route of the
+repaired design again had no overflow, and on its parasitics hold read
+-17.2 ps at FF over 94 endpoints, all scan inputs in the pair solver's
+entry registers (``route/hold_global_route.rpt``). Their capture clock
+arrives up to 26 ps after the launch clock: the last leaf buffer of some
+gated entry clocks takes 37 to 44 ps at FF where its neighbours take 18, on
+a longer leaf wire. The new hold repair on these parasitics took the
+worst to -0.4 ps. The first attempt then stopped in legalisation
+(``DPL-0036``), since the new buffers had joined no fence; the stage now
+adds them to the nearest fence first, as the earlier repairs do, and the
+second attempt ran through. A third full route had no overflow and
+1,027.0 mm of wire, 28.1% of the M2 capacity used, 20.3% of M3, 30.0% of
+M4, 14.1% of M5, 12.2% of M6 and 1.6% of M7. On its parasitics setup is
++5.5 ps and hold -9.1 ps at FF, again on an entry register's scan input
+behind a slow leaf (``route/hold_global_route_repaired.rpt``): each full
+route moves these leaves by some picoseconds, so the last hold repair is
+left to the ECO stage on extracted parasitics. The global-route stage took
+24 minutes at 4 threads.
+
+At global route the partition pins lie within 4.3 ps of each other at SS,
+the central section is 0.5 ps after the stations' mean, and south stations
+2 to 5 run 18.1 to 23.9 ps after their targets at SS (T9: 18.2 to 21.6 ps),
+the others -1.6 to +9.8 ps (``route/clock_global_route.rpt``).

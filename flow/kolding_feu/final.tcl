@@ -6,7 +6,8 @@ source flow/kolding_feu/corners.tcl
 source flow/kolding_feu/arrivals.tcl
 set_thread_count 4
 
-read_db [stage_db eco]
+read_db [stage_db $::env(FINAL_FROM)]
+puts "Final stage from the $::env(FINAL_FROM) database"
 set ::clock_tree_built 1
 read_sdc constraints/kolding_feu_func.sdc
 set_propagated_clock [all_clocks]

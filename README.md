@@ -101,7 +101,7 @@ the synthesized top; and prints `N passed, N failed`.
 | `make views` | hand-off views of both levels in `build/views/`: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make channel-final` | partition from synthesis through placement, clock tree, routing, ECO, fill, extraction and GDS in `build/feu_channel/` |
 | `make channel-views` | partition LEF abstract and Liberty, one corner to a session, from the routed database |
-| `make top-cts`, `top-route`, `top-final` | top on the partition views: floorplan to clock trees, routing, fill and GDS in `build/kolding_feu/` |
+| `make top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | top on the partition views in `build/kolding_feu/`: floorplan to clock trees; global routing with timing repair; detailed routing (`TOP_ROUTE_THREADS`, 14, and `TOP_ROUTE_ITERATIONS`, 5); timing repair on extracted parasitics, routed as an ECO; fill, netlist, SPEF and GDS |
 | `make own-checks` | the own checks below, with a miss listed in `signoff/pending` counted as open |
 | `make own-checks-bad` | each own check on a bad input, which must fail |
 | `make scan-sim-channel scan-sim-top scan-sim-broken` | scan shift through every chain at 100 MHz; the last on a cut chain, which must fail |
