@@ -414,7 +414,7 @@ The tree stage gave the same figures as T9's to the tenth of a picosecond:
 4,666 hold buffers (5.12% of the cell area), and on placement parasitics
 (``cts/timing_func.rpt``, ``cts/timing_shift.rpt``) setup +19.7 ps and hold
 +18.4 ps at SS, hold +2.8 ps at FF, in both modes. Floorplan to the tree took
-21 minutes at 4 threads, 15 of them in the tree stage.
+20 minutes at 4 threads, 15 of them in the tree stage.
 
 Global route. The first route had no overflow, with setup at -44.8 ps (TNS
 -4,209 ps) and hold at -18.2 ps. Repair on its parasitics buffered 152
@@ -442,3 +442,50 @@ At global route the partition pins lie within 4.3 ps of each other at SS,
 the central section is 0.5 ps after the stations' mean, and south stations
 2 to 5 run 18.1 to 23.9 ps after their targets at SS (T9: 18.2 to 21.6 ps),
 the others -1.6 to +9.8 ps (``route/clock_global_route.rpt``).
+
+Detailed routing. The route stage started from the global-route database at
+14 threads and took 101 minutes (peak 25.0 GB), with six iterations (0 to
+5; ``-droute_end_iter 5`` counts from 0):
+
+=========  ==========  =========
+Iteration  Violations  Time
+=========  ==========  =========
+0          16,046      17.7 min
+1          3,797       26.2 min
+2          3,041       22.1 min
+3          501         15.9 min
+4          180         9.3 min
+5          135         6.8 min
+=========  ==========  =========
+
+Of the 930.3 mm of wire, 152.3 mm lie on M2, 176.2 mm on M3, 282.6 mm on
+M4, 123.8 mm on M5, 159.9 mm on M6 and 35.4 mm on M7. Of the 135
+violations left (``route/route_drc.rpt``), 87 are ``Rect Only`` on M4 and
+M5 where the station feeds (``clk_south_feed_*``), which route at double
+width, step between layers at their ends, and 46 lie in one column at x =
+434 to 438 um in the central section, where the roots of the pair solver's
+and point FIFO's gated entry clocks cross the supply straps (spacing,
+end-of-line, cut spacing, and 9 shorts, 7 of them to VDD or VSS). Neither
+group is one that further iterations of the router cleared.
+
+Run T10's own final stage takes this database as it is
+(``TOP_FINAL_FROM=route``, in ``build/kolding_feu_t10``), so that the
+top has a GDS and a full sign-off run now; the ECO stage runs separately
+(run T11). On extracted parasitics (``final/timing_func.rpt``,
+``final/timing_shift.rpt``, 5% OCV):
+
+======  =====  ==========  =========
+Mode    Check  SS (ps)     FF (ps)
+======  =====  ==========  =========
+func    setup  -6.3        +224.4
+func    hold   +11.7       -23.4
+shift   setup  +70.2       +378.5
+shift   hold   0.0         -23.4
+======  =====  ==========  =========
+
+Extracted, 23 pins exceed the 320 ps slew limit by up to 170.7 ps, on long
+nets into the ring node's capture registers and out of the south stations
+that the global-route estimates had kept under it. The partition pins lie
+within 8.0 ps of each other at SS, the central section 10.9 ps before the
+stations' mean, and south stations 2 to 5 14.7 to 23.1 ps after their
+targets (``final/clock_arrival.rpt``).

@@ -74,6 +74,9 @@ foreach inst [$block getInsts] {
         lappend moved $inst
     }
 }
+# New buffers join the nearest fence first, or they find no legal rows
+# (DPL-0036 in the first attempt of run T11)
+adopt_new_cells
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
