@@ -483,9 +483,10 @@ shift   setup  +70.2       +378.5
 shift   hold   0.0         -23.4
 ======  =====  ==========  =========
 
-Extracted, 23 pins exceed the 320 ps slew limit by up to 170.7 ps, on long
-nets into the ring node's capture registers and out of the south stations
-that the global-route estimates had kept under it. The partition pins lie
+Extracted, 474 pins on 138 nets exceed the 320 ps slew limit, by up to
+170.7 ps, on long nets into the ring node's capture registers and out of
+the south stations that the global-route estimates had kept under it
+(``eco/eco.log`` of run T11, which reads the same database and SPEF). The partition pins lie
 within 8.0 ps of each other at SS, the central section 10.9 ps before the
 stations' mean, and south stations 2 to 5 14.7 to 23.1 ps after their
 targets (``final/clock_arrival.rpt``).

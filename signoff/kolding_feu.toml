@@ -61,6 +61,34 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "raw resets enter asynchronously and reach only the reset synchronizers"
 
+# Shift mode holds no case analysis on the resets, so the same two raw
+# resets get an entry of their own there
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "raw resets enter asynchronously and reach only the reset synchronizers, in shift mode too"
+
+# The ring node's two four-phase handshakes (Kolding-FEU interface,
+# sections 8 and 9) and the core reset flag (Kolding-FEU specification,
+# section 2.6) cross between clk and ring_clk through feu_sync
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.config_request", "u_ring_node.config_ack", "u_ring_node.snapshot_busy", "u_ring_node.snapshot_ack", "core_reset"]
+reason = "request and acknowledge of the configuration and snapshot handshakes, and the core reset flag that the ring side reads, each through a two-flop feu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.config_hold"]
+to     = ["u_ring_node.cfg_threshold", "u_ring_node.cfg_max_passes", "u_ring_node.cfg_doppler_limit", "u_ring_node.cfg_range_scale", "u_ring_node.cfg_velocity_scale"]
+reason = "configuration words held in ring_clk from the request until the acknowledge, loaded in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.capture"]
+to     = ["u_ring_node.shadow"]
+reason = "status captured in clk and held from the acknowledge until the request falls, loaded in ring_clk through a clock gate enabled by the synchronized acknowledge"
+
 # ------------------------------------------------------------------------
 # Port budgets that the locked limits leave out
 # ------------------------------------------------------------------------

@@ -86,9 +86,45 @@ foreach inst [$block getInsts] {
 puts "ECO cells placed or resized: [llength $moved]"
 
 # The wires of every net that touches a new or resized cell are routed
-# again
-set rerouted 0
+# again, and those of the cells beside them too: run T11's first ECO route
+# stopped with DRT-1231 (a pin without an access point) on scan-enable pins
+# of untouched flops next to new buffers, whose old wires blocked the
+# access. Neighbours are cells whose outline comes within a micron of a
+# new or resized cell's, found through bins of 5 um.
+set bin_size [ord::microns_to_dbu 5.0]
+set reach    [ord::microns_to_dbu 1.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+        for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
+            dict lappend bins $bx,$by $inst
+        }
+    }
+}
+set touched [dict create]
 foreach inst $moved {
+    dict set touched [$inst getName] $inst
+    set box    [$inst getBBox]
+    set left   [expr {[$box xMin] - $reach}]
+    set right  [expr {[$box xMax] + $reach}]
+    set bottom [expr {[$box yMin] - $reach}]
+    set top    [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$left / $bin_size}]} {$bx <= $right / $bin_size} {incr bx} {
+        for {set by [expr {$bottom / $bin_size}]} {$by <= $top / $bin_size} {incr by} {
+            if {![dict exists $bins $bx,$by]} continue
+            foreach other [dict get $bins $bx,$by] {
+                set obox [$other getBBox]
+                if {[$obox xMax] >= $left && [$obox xMin] <= $right && [$obox yMax] >= $bottom && [$obox yMin] <= $top} {
+                    dict set touched [$other getName] $other
+                }
+            }
+        }
+    }
+}
+set rerouted 0
+dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -97,7 +133,7 @@ foreach inst $moved {
         }
     }
 }
-puts "Nets whose wires are routed again: $rerouted"
+puts "Cells new, resized or beside them: [dict size $touched]; nets whose wires are routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # The router also works on the violations that the route stage left open
