@@ -51,6 +51,9 @@ T9    kolding_feu  detailed route   frozen, on P7 views, M2    +10.6      0     
                                     and M3 kept freer                                                             routing unfinished
 P8    feu_channel  GDS, sign-off    frozen, P7 rebuilt         +16.6      0            +6.3     0         0       52.5% utilization,    channel_route
                                                                                                                   SIGNOFF PASS
+T10   kolding_feu  GDS, sign-off    frozen, on P8 views,       -9.3       -22.2        -12.1    0         135     sign-off fails        top_route,
+                                    three-part route stage                                                        timing, slew, IR,     top_signoff
+                                                                                                                  shorts, rtl
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
@@ -92,7 +95,12 @@ M2 and M3 kept freer for the cell pins; it meets every mode and corner after
 the tree; its repair in the incremental route stopped on a router fault,
 and its figures are those of the second attempt, which repairs first and
 routes again in full. Its first detailed-routing iteration left 16,270
-violations, and routing had not ended when this table was written.
+violations, and routing had not ended when this table was written. P8
+rebuilds P7 from the same files and passes its full sign-off run. T10
+builds the top on P8's views and is the first routed top: it has a GDS and a
+full sign-off run, which fails on the items in ``signoff/pending``; its
+figures are the sign-off command's, on extracted parasitics, and its DRC
+column counts the router's open violations.
 
 .. image:: feu_channel_route.png
    :width: 250

@@ -1,0 +1,103 @@
+Top-level sign-off: run T10
+===========================
+
+Run T10 is the first full sign-off run of the top (``signoff run
+signoff/kolding_feu.toml -D build=build/kolding_feu_t10 -j 7 --record``),
+on T10's routed database without the ECO stage (record ``top_route``), on
+the views of partition run P8 and P8's own sign-off report. A first
+attempt was stopped after 14 minutes: the copied build folder lacked the
+synthesized netlist (``gatesim`` stopped on the missing ``files.synth``),
+and ``crossings`` failed with 1,081 crossings in the functional mode and
+1,085 in shift mode that had no ``[[crossing]]`` entry, since the top's
+configuration listed only the raw resets in the functional mode. The
+configuration now lists the ring node's two handshakes and the core reset
+flag (four synchronized request and acknowledge flops and ``core_reset``,
+each through ``feu_sync``; the held configuration words and the status
+capture as qualified data) and the raw resets in shift mode, and the run
+was started again.
+
+Results
+-------
+
+The checks below had ended when this record was written; ``drc``,
+``routing``, ``mutants`` and the closing checks were still running, and
+their results are not given here.
+
+==============  =======  =====================================================================
+Check           Verdict  Figure or first miss
+==============  =======  =====================================================================
+lock            PASS
+size            PASS
+design          PASS
+structure       PASS
+equiv           PASS     routed netlist equal to the synthesized one
+bench           PASS
+coverage        PASS
+crossings       PASS     9 of 9 items, with the new entries
+gatesim         PASS     20 of 20
+grid            PASS
+power           PASS
+placement       PASS
+macros          PASS
+parasitics      PASS
+corners         PASS
+clocks          PASS     16 of 16
+constrained     PASS
+exceptions      PASS
+sdc             PASS
+lvs             FAIL     7 shorts, the router's leftovers in the central section's column at
+                         x = 434 um (one to VDD)
+electrical      FAIL     slew: 474 pins over 320 ps at SS, worst 490.7 ps into
+                         ``u_ring_node/capture[336]``; 7 at TT, 2 at FF
+slack           FAIL     setup -9.3 ps at SS (4 endpoints, ``pt_ready`` into the point FIFO);
+                         hold -12.1 ps at FF in both modes (130 and 131 endpoints, worst
+                         ``scan_in[20]`` to ``u_channel_5/scan_in[0]``), -1.1 ps and -9.3 ps at
+                         TT
+rtl             FAIL     170 registers differ from the RTL, 329 unmatched and one undecided,
+                         all but ten in the pair solver
+ir              FAIL     3.76% on VDD and 3.81% on VSS against 2%, worst at ``u_channel_6``
+                         (710.8, 117.7)
+==============  =======  =====================================================================
+
+The ``rtl`` miss stands beside a pass of ``equiv``, which proves the routed
+netlist equal to the synthesized one, so the difference lies between the
+RTL and the synthesized netlist as the check reads them. The unmatched
+registers, such as ``u_pair_solver.best_magnitude``, are present in the
+synthesized netlist under their RTL names (``best_magnitude[0]$_DFFE_PP_``);
+why the check does not match them has not been found. The top's RTL
+comparison had not been run before this run.
+
+The IR drop is that of the top's grid with the partitions' currents; the
+partition alone drops 0.41% (P8). The top's grid has not been sized for
+this yet.
+
+Own checks on T10
+-----------------
+
+The project's own checks ran on T10's final netlist, SPEF and database with
+P8's (``make -k flat-timing flat-clock hold-vt-top channel-width
+scan-sim-top`` with ``TOP_NETLIST``, ``TOP_SPEF`` and ``TOP_DB`` of
+``build/kolding_feu_t10/final``):
+
+==========================  ==================================================  =======
+Key                         Figure                                              Verdict
+==========================  ==================================================  =======
+flat_setup                  -18.0 ps at SS, functional mode, 4 endpoints;       FAIL
+                            +58.6 ps in shift mode
+flat_hold                   -7.5 ps at FF in both modes, 20 endpoints;           FAIL
+                            +11.7 ps at SS
+flat_clock_insertion        433.3 ps at SS, 294.0 ps at FF (limit 600)          PASS
+flat_clock_skew             83.8 ps at SS, 77.8 ps at FF (limit 100)            PASS
+hold_buffer_area_top        5.52% of the cell area, 5,088 buffers               PASS
+vt_mix_top                  13.67% SLVT                                         PASS
+channel_width               10.064 um (limit 12)                                PASS
+scan_shift_top              35 chains, 33,604 flops, 8,832 cycles at 10 ns      PASS
+==========================  ==================================================  =======
+
+The flat clock's latest sink at SS is a flop of south station 3, one of the
+stations clocked late in the routing; its widest pair is a point FIFO entry
+register against that flop. As a probe before routing, the same flat
+scripts ran on T10's global-route database with parasitics estimated from
+the global route; they gave setup +11.4 ps and hold +9.1 ps at SS, hold
+-9.4 ps at FF, insertion 454.2 ps and skew 68.3 ps at SS. That probe is not
+a check result.

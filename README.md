@@ -12,22 +12,17 @@ and the pair solver in a central section.
 ![Placed top level: eight partitions, central section, station bands](runs/kolding_feu_place.png)
 
 The design is **not signed off**. The partition is routed to GDS and passes
-its full sign-off run (run P6, SIGNOFF PASS). Run P7 sizes its core for the
-growth that P6 showed and routes at 52.5% utilization (P6: 49.0%); its full
-sign-off run passes every check but the record of the two outline areas,
-which were then recorded. The top has no routed database, GDS or full
-sign-off run. Its global route has no overflow (runs T5 to T8), but detailed
-routing has not converged within a session: T6 had 98 violations left after
-twelve iterations and 4.2 hours, and T8 26,933 after its first iteration,
-94% of them on M1 to M4, where the route stage's layer adjustments had put
-79% of the wire. The route stage now keeps less of M2 and M3 and moves the
-long band routes up to M5 to M7 (record `top_route`). Run T9 builds the
-top on P7's views with it: every mode and corner meets timing after the
-tree, and its first detailed-routing iteration left 16,270 violations, 40%
-fewer than T8's; its routing had not ended when this was written. In shift mode `scan_en` is now timed into the
-`ring_clk` flops by the flow, with a 100 ps outside budget, and the tree of T8
-meets that path with +28.7 ps at SS, where T7 missed it by 396.9 ps. The RTL
-is frozen at commit `beab8e4` (`runs/rtl_freeze.rst`).
+its full sign-off run (run P8, SIGNOFF PASS, 28 checks; P8 rebuilds P7 from
+the same files). The top is routed to GDS for the first time (run T10, on
+P8's views): its detailed routing left 135 violations after six iterations
+in 101 minutes at 14 threads, and its full sign-off run fails on timing
+(setup -9.3 ps, hold -12.1 ps at FF), slew on long nets, static IR drop
+(3.8% against 2%), the router's leftovers (7 shorts in LVS) and the RTL
+comparison in the pair solver (records `top_route` and `top_signoff`). T10's
+GDS is written from the routed database as it is; the ECO stage that
+repairs timing on its extracted parasitics and routes the changes (run T11)
+had not finished when this was written. The RTL is frozen at commit
+`beab8e4` (`runs/rtl_freeze.rst`).
 
 ![Routed partition, run P6: SRAM stacks on both edges, M4 and M5 wires, fill in the dark areas](runs/feu_channel_route.png)
 
@@ -41,8 +36,8 @@ figure, with the run that produced it (records in `runs/`, table in
 |---|---|---|---|
 | Chirp pair processing time (worst case) | 25,600 cycles | 24,131 cycles | bench workload, `bench_pair_cycles` (P6) |
 | Estimator pass | 560 cycles | 548 cycles | bench workload, `bench_pass_cycles` (P6) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off P6 |
-| Partition sign-off, smaller core | SIGNOFF PASS | 28 checks pass, record fails on the outline areas (since recorded); setup +10.1 ps, hold +5.7 ps, skew 30.8 ps, port skew 18.3 ps, IR 0.41% | sign-off P7 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (P6: 29) | sign-off P8 (P6) |
+| Partition sign-off, smaller core | SIGNOFF PASS | SIGNOFF PASS; setup +16.6 ps, hold +6.3 ps, latency 220.9 ps, skew 29.8 ps, port skew 18.3 ps, IR 0.41% | sign-off P8 |
 | Partition setup, SS, extracted | WNS 0 | +13.9 ps | sign-off P6 |
 | Partition hold, SS to FF, both modes | 0 | +5.3 ps | sign-off P6 |
 | Partition clock latency, skew, port skew | 240 ps, 40 ps (plan budgets), 50 ps | 221.7 ps, 37.5 ps, 26.2 ps | sign-off P6 |
@@ -55,19 +50,19 @@ figure, with the run that produced it (records in `runs/`, table in
 | Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | M1 |
 | Coverage, lines and branches | 90% | top 99.84% and 99.56%, partition 99.77% and 99.81% | C1 |
 | Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5, P6, P7 |
-| Scan shift, top | every chain | 35 chains of 742 to 4,319 flops pass on T6's global-route netlist, trace without fault; routed netlist missing | T6, gate simulation record |
+| Scan shift, top | every chain | 35 chains of 742 to 4,319 flops (33,604 flops) pass on the routed netlist | T10 |
 | Four-state simulation | no unknown control output | pass | gate simulation record |
 | Top trunk, spread of the partition pins | 20 ps | 0.5 ps at SS, 0.4 ps at FF (placement parasitics) | T4 |
 | Top setup and hold after the tree | 0 | func: setup +32.5 ps SS, hold -4.0 ps FF; shift: setup +28.7 ps SS, hold -40.1 ps SS, mended in the route stage (placement parasitics) | T8 |
-| Channels between partitions | at most 12 um | 10.06 um | T6 |
-| SLVT share, top | at most 35% of cells | 13.3% (global-route database) | T6 |
-| Hold buffers, top | under 10% of cell area | 5.45% (global-route database) | T6 |
+| Channels between partitions | at most 12 um | 10.064 um | own check, T10 |
+| SLVT share, top | at most 35% of cells | 13.67% (routed database) | own check, T10 |
+| Hold buffers, top | under 10% of cell area | 5.52%, 5,088 buffers (routed database) | own check, T10 |
 | Partition size | 52,000 cells | 45,251 cells synthesized | P6 |
 | Top size | 28,000 cells | 23,030 cells synthesized | S2 |
-| Clock insertion and skew, flat | 600 ps, 100 ps | not run: the top is not routed | |
-| Flat setup and hold with parasitics | 0 | not run: the top is not routed | |
+| Clock insertion and skew, flat | 600 ps, 100 ps | 433.3 ps and 83.8 ps at SS, 294.0 ps and 77.8 ps at FF | own check, T10 |
+| Flat setup and hold with parasitics | 0 | setup -18.0 ps at SS (4 endpoints), hold -7.5 ps at FF (20 endpoints), +11.7 ps at SS | own check, T10 |
 | Top global routing | no overflow | 0 overflow, setup +9.1 ps, hold +2.5 ps (global-route parasitics) | T8 |
-| Top detailed routing, GDS, sign-off | | 98 violations open after twelve iterations, unfinished (T6); 26,933 after the first iteration, stopped (T8); 16,270 after the first iteration (T9) | T6, T8, T9 |
+| Top detailed routing, GDS, sign-off | SIGNOFF PASS | routed with 135 violations left, GDS written; full sign-off run fails (setup -9.3 ps, hold -12.1 ps FF, slew, IR 3.8%, 7 shorts, RTL comparison) | T10 |
 
 ## Required tools
 
@@ -147,20 +142,25 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
 ## Open items
 
 - `signoff/pending` lists every known miss with its figure and run.
-- The top is not routed to GDS. Its global route has no overflow (runs T5 to
-  T8), but detailed routing has not converged within a session (T6: 98
-  violations after twelve iterations and 4.2 hours; T8: 26,933 after the
-  first iteration, 94% on M1 to M4). Until the top is routed, its GDS, its
-  full sign-off run, the views of the top, the flat timing and flat clock
-  checks, and the scan shift of the routed top cannot run.
-- Detailed routing of the top stops after `TOP_ROUTE_ITERATIONS` (5)
-  iterations and writes its database with whatever is open, which the
-  sign-off command's drc check then judges.
-- The top's tree stage of T8 ran with the minimum input delay of `scan_en` at
-  its 100 ps maximum and left shift hold misses of -40.1 ps at SS; the route
-  stage, and every stage since, uses the shift constraints' minimum of 0.
-- The partition's SRAM clock pins lie -13.2 to +6.7 ps from its flops' mean
-  (run P7), so one of the four is outside the plan's 10 ps.
+- The top's full sign-off run (T10) fails on setup (-9.3 ps), hold at FF
+  (-12.1 ps, 130 endpoints, most on scan inputs into the partitions), slew
+  on 474 pins at SS, static IR drop (3.76% and 3.81% against 2%, over
+  partition `u_channel_6`), 7 shorts that the router left, and the RTL
+  comparison, whose 170 differing and 329 unmatched registers lie almost all
+  in the pair solver while the routed netlist is proved equal to the
+  synthesized one. Each is listed in `signoff/pending`.
+- The top's detailed routing leaves 135 violations after six iterations:
+  87 where the double-width station feeds change layer on M4 and M5, 46 in
+  one column of the central section. Further iterations did not clear them.
+- The ECO stage's first attempt stopped in the router with DRT-1231 on pins
+  beside its new buffers; it now routes the nets of neighbouring cells again
+  too (8,936 nets in run T11), which had not finished when this was written.
+- South stations 2 to 5 are clocked 15 to 23 ps after their targets at SS
+  once routed, although they are within 8 ps after the tree on placement
+  estimates: their feeds are longer in the routing than the estimates.
+- The partition's SRAM clock pins lie -12.0 to +6.3 ps from its flops' mean
+  (run P8; P7: -13.2 to +6.7 ps), so one of the four is outside the plan's
+  10 ps.
 - Both levels are far above their planned cell counts. The partition's core
   is therefore 89.424 x 179.280 um instead of 78 x 156 um (run P7), and the
   top strip on it is 864.0 x 221.7 um instead of 755 x 182 um.
