@@ -85,16 +85,16 @@ Runs marked planned belong to the physical design and have not been made yet.
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | R10  | high   | With stations allowed 25 ps either | Budget table with station and      | flat clock arrival   |
 |      |        | side, the latest sink reached 575  | central windows of 10 ps, measured | script at SS and FF  |
-|      |        | ps (604 ps derated) and the flat   | without derates at SS and FF. The  | (not run, top not    |
-|      |        | skew 115 ps. The central flops had | worst sink is now 430 ps after     | routed); runs P3, T4 |
+|      |        | ps (604 ps derated) and the flat   | without derates at SS and FF. The  | (run T10: 433.3 ps,  |
+|      |        | skew 115 ps. The central flops had | worst sink is now 430 ps after     | 83.8 ps); P3, T4     |
 |      |        | no budget.                         | case S1.                           |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | R11  | high   | A timing view written with a       | Views written without the driving  | flat timing script,  |
 |      |        | driving cell on the clock adds     | cell, station targets from the     | hold at FF with      |
 |      |        | about 25 ps to every arc, so       | routed partition's port-flop       | extracted parasitics |
 |      |        | stations are built late and flat   | arrivals, minimum input and output | across both levels   |
-|      |        | hold at the boundary fails by      | delays derived with 5 ps margin.   | (not run, top not    |
-|      |        | about 14 ps at FF while both       |                                    | routed); run T4      |
+|      |        | hold at the boundary fails by      | delays derived with 5 ps margin.   | (run T10: -7.5 ps at |
+|      |        | about 14 ps at FF while both       |                                    | FF, open); run T4    |
 |      |        | levels pass alone.                 |                                    |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | R12  | medium | A 25 fF SRAM clock pin hung on a   | SRAM clock pins are sinks of the   | flat clock arrival   |
@@ -168,8 +168,7 @@ Clock and boundary findings after the first full pass
 -----------------------------------------------------
 
 The runs below cover R10 to R12 as far as the first full pass reached. The
-flat clock and flat timing scripts need a routed top, which run T4 did not
-reach, so the flat figures of R10 and R11 are still open.
+flat clock and flat timing scripts first ran on a routed top in run T10.
 
 ==========  =====  ===========================================================================
 Finding     Run    Figures
@@ -191,4 +190,14 @@ R12         P5     SRAM clock pins 159.6 to 205.7 ps against 177.4 ps at SS (-17
 R12         P6     SRAM clock pins 160.0 to 184.3 ps against 176.5 ps at SS (-16.5 to
                    +7.8 ps), 108.5 to 135.3 ps against 119.7 ps at FF: one of four
                    outside the 10 ps window
+R12         P8     SRAM clock pins 162.2 to 180.5 ps against a flop mean of 174.2 ps at
+                   SS (-12.0 to +6.3 ps), 110.1 to 124.6 ps against 117.2 ps at FF: one
+                   of four outside the 10 ps window
+R10         T10    flat clock over every core flop and SRAM clock pin, extracted, both
+                   levels: insertion 433.3 ps and skew 83.8 ps at SS, 294.0 ps and
+                   77.8 ps at FF (limits 600 and 100 ps); the latest sink at SS is in
+                   south station 3, which routes 23.1 ps after its target
+R11         T10    flat hold across both levels with extracted parasitics: -7.5 ps at FF
+                   (20 endpoints) and +11.7 ps at SS; the top alone in sign-off misses
+                   hold at FF by 12.1 ps, worst on a scan input into a partition
 ==========  =====  ===========================================================================
