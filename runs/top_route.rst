@@ -490,3 +490,27 @@ the south stations that the global-route estimates had kept under it
 within 8.0 ps of each other at SS, the central section 10.9 ps before the
 stations' mean, and south stations 2 to 5 14.7 to 23.1 ps after their
 targets (``final/clock_arrival.rpt``).
+
+Run T11: the ECO stage on T10's routed database
+-----------------------------------------------
+
+Run T11 continues T10's build folder with the ECO stage
+(``make top-eco TOP_ROUTE_THREADS=8``, later 6). It reads the routed
+database and the SPEF that the route stage extracted: setup -9.7 ps and hold
+-12.0 ps with both corners in one session. ``repair_design`` buffered the 138
+nets over the slew limit (203 buffers, 15 cells resized), setup repair
+resized one cell for the 4 setup misses, and hold repair placed 249 hold
+buffers for 240 endpoints; 468 cells were new or resized.
+
+The first attempt stopped in legalisation (``DPL-0036``), since the new
+buffers had joined no fence; the stage now adds them to the nearest fence,
+as the earlier stages do. The second stopped in the router's first
+iteration, 13 minutes in, with ``DRT-1231``: two scan-enable pins of flops
+that the ECO had not touched, ``u_point_fifo/gen_entry[17].entry_data[25]``
+and ``u_ring_node/capture[920]``, had no access point left beside the new
+buffers. The third attempt routed again the nets of every cell whose outline
+came within a micron of a new or resized cell: 5,036 cells and 8,936 nets,
+a quarter of the design. Its first router iteration stood at 40% with 8,165
+violations after 20 minutes at 6 threads, so T11 could not end within the
+session, and it has no result. The stage now takes the neighbours in the
+same row only, within half a micron; that version has not been run.

@@ -89,10 +89,13 @@ puts "ECO cells placed or resized: [llength $moved]"
 # again, and those of the cells beside them too: run T11's first ECO route
 # stopped with DRT-1231 (a pin without an access point) on scan-enable pins
 # of untouched flops next to new buffers, whose old wires blocked the
-# access. Neighbours are cells whose outline comes within a micron of a
-# new or resized cell's, found through bins of 5 um.
+# access. Neighbours are the cells of the same row whose outline comes
+# within half a micron of a new or resized cell's, found through bins of
+# 5 um. A reach of a micron in every direction took in 5,036 cells and
+# 8,936 nets in run T11, a quarter of the design, and its router had not
+# ended its first iteration after 30 minutes.
 set bin_size [ord::microns_to_dbu 5.0]
-set reach    [ord::microns_to_dbu 1.0]
+set reach    [ord::microns_to_dbu 0.5]
 set bins [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
@@ -109,8 +112,8 @@ foreach inst $moved {
     set box    [$inst getBBox]
     set left   [expr {[$box xMin] - $reach}]
     set right  [expr {[$box xMax] + $reach}]
-    set bottom [expr {[$box yMin] - $reach}]
-    set top    [expr {[$box yMax] + $reach}]
+    set bottom [expr {[$box yMin] + 1}]
+    set top    [expr {[$box yMax] - 1}]
     for {set bx [expr {$left / $bin_size}]} {$bx <= $right / $bin_size} {incr bx} {
         for {set by [expr {$bottom / $bin_size}]} {$by <= $top / $bin_size} {incr by} {
             if {![dict exists $bins $bx,$by]} continue
