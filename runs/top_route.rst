@@ -510,7 +510,11 @@ that the ECO had not touched, ``u_point_fifo/gen_entry[17].entry_data[25]``
 and ``u_ring_node/capture[920]``, had no access point left beside the new
 buffers. The third attempt routed again the nets of every cell whose outline
 came within a micron of a new or resized cell: 5,036 cells and 8,936 nets,
-a quarter of the design. Its first router iteration stood at 40% with 8,165
-violations after 20 minutes at 6 threads, so T11 could not end within the
-session, and it has no result. The stage now takes the neighbours in the
-same row only, within half a micron; that version has not been run.
+a quarter of the design. It stopped the same way, 16 minutes into the
+router's first iteration (at 40%, with 8,165 violations open), on
+``u_ring_node/capture[920]``'s scan-enable pin alone. That pin's access is
+therefore blocked by the placement beside it, not by old wires, and T11 has
+no result. The stage now takes the neighbours in the same row only, within
+half a micron, which cuts the rerouted nets but does not cure the blocked
+pin; that version has not been run, and the pin's neighbourhood has not yet
+been read.

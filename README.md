@@ -20,8 +20,8 @@ in 101 minutes at 14 threads, and its full sign-off run fails on timing
 (3.8% against 2%), the router's leftovers (7 shorts in LVS) and the RTL
 comparison in the pair solver (records `top_route` and `top_signoff`). T10's
 GDS is written from the routed database as it is; the ECO stage that
-repairs timing on its extracted parasitics and routes the changes (run T11)
-had not finished when this was written. The RTL is frozen at commit
+repairs timing on its extracted parasitics (run T11) stops in its router on
+a pin without an access point. The RTL is frozen at commit
 `beab8e4` (`runs/rtl_freeze.rst`).
 
 ![Routed partition, run P6: SRAM stacks on both edges, M4 and M5 wires, fill in the dark areas](runs/feu_channel_route.png)
@@ -152,9 +152,12 @@ failing on a bad input (`runs/own_checks.rst`, `runs/gate_sim.rst`).
 - The top's detailed routing leaves 135 violations after six iterations:
   87 where the double-width station feeds change layer on M4 and M5, 46 in
   one column of the central section. Further iterations did not clear them.
-- The ECO stage's first attempt stopped in the router with DRT-1231 on pins
-  beside its new buffers; it now routes the nets of neighbouring cells again
-  too (8,936 nets in run T11), which had not finished when this was written.
+- The ECO stage (run T11) repairs T10's slew and hold on extracted
+  parasitics (203 slew and 249 hold buffers), but its router stops with
+  DRT-1231 on a scan-enable pin beside the new cells
+  (`u_ring_node/capture[920]`), also when the nets of every neighbouring
+  cell are routed again; T11 has no result, and T10's GDS is written
+  without the ECO.
 - South stations 2 to 5 are clocked 15 to 23 ps after their targets at SS
   once routed, although they are within 8 ps after the tree on placement
   estimates: their feeds are longer in the routing than the estimates.
