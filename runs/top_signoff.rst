@@ -19,9 +19,10 @@ was started again.
 Results
 -------
 
-The checks below had ended when this record was written; ``drc``,
-``routing``, ``mutants`` and the closing checks were still running, and
-their results are not given here.
+The checks below had ended when this record was written; ``drc`` and the
+closing checks (``levels``, ``goals``, ``record``) were still running, and
+their results are not given here. ``routing`` and ``mutants`` are reported
+as open, since ``signoff/pending`` lists them.
 
 ==============  =======  =====================================================================
 Check           Verdict  Figure or first miss
@@ -57,6 +58,11 @@ rtl             FAIL     170 registers differ from the RTL, 329 unmatched and on
                          all but ten in the pair solver
 ir              FAIL     3.76% on VDD and 3.81% on VSS against 2%, worst at ``u_channel_6``
                          (710.8, 117.7)
+routing         OPEN     4 of 20 items pass: the router's 135 leftovers, 87 of them Rect Only
+                         on the station and central feeds on M4 to M6, the rest spacing,
+                         end-of-line and cut spacing in the central column at x = 434 um
+mutants         OPEN     24 of 30 caught over all modules (bar 85%, 80%), one more proved
+                         equivalent; control logic passes
 ==============  =======  =====================================================================
 
 The ``rtl`` miss stands beside a pass of ``equiv``, which proves the routed
