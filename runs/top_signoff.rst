@@ -19,10 +19,10 @@ was started again.
 Results
 -------
 
-The checks below had ended when this record was written; ``drc`` and the
-closing checks (``levels``, ``goals``, ``record``) were still running, and
-their results are not given here. ``routing`` and ``mutants`` are reported
-as open, since ``signoff/pending`` lists them.
+The run ended in 63 minutes with SIGNOFF FAIL: 21 checks passed, six
+failed (``rtl``, ``ir``, ``drc``, ``lvs``, ``slack``, ``electrical``), and
+``routing`` and ``mutants`` are open, since ``signoff/pending`` lists them.
+It wrote its figures to ``runs/signoff.csv``.
 
 ==============  =======  =====================================================================
 Check           Verdict  Figure or first miss
@@ -61,6 +61,10 @@ ir              FAIL     3.76% on VDD and 3.81% on VSS against 2%, worst at ``u_
 routing         OPEN     4 of 20 items pass: the router's 135 leftovers, 87 of them Rect Only
                          on the station and central feeds on M4 to M6, the rest spacing,
                          end-of-line and cut spacing in the central column at x = 434 um
+drc             FAIL     3 of 11 items pass: 'may not bend' on M4 (14) and M5 (8), widths
+                         that are an even multiple of the minimum on M4 (7), M5 (6) and M6
+                         (6), all on the double-width trunk and feed wires, and M4 and V4
+                         spacing (5) in the central column at x = 434 um
 mutants         OPEN     24 of 30 caught over all modules (bar 85%, 80%), one more proved
                          equivalent; control logic passes
 ==============  =======  =====================================================================
@@ -107,3 +111,9 @@ scripts ran on T10's global-route database with parasitics estimated from
 the global route; they gave setup +11.4 ps and hold +9.1 ps at SS, hold
 -9.4 ps at FF, insertion 454.2 ps and skew 68.3 ps at SS. That probe is not
 a check result.
+
+The ``drc`` miss shows that the double-width rule on the clock trunk and
+station feeds cannot stand in ASAP7: the deck forbids a width that is an
+even multiple of the minimum, and bends in such wires, which are also the
+router's Rect Only leftovers. The trunk and feeds need another width or
+spacing only.

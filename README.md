@@ -17,8 +17,9 @@ the same files). The top is routed to GDS for the first time (run T10, on
 P8's views): its detailed routing left 135 violations after six iterations
 in 101 minutes at 14 threads, and its full sign-off run fails on timing
 (setup -9.3 ps, hold -12.1 ps at FF), slew on long nets, static IR drop
-(3.8% against 2%), the router's leftovers (7 shorts in LVS) and the RTL
-comparison in the pair solver (records `top_route` and `top_signoff`). T10's
+(3.8% against 2%), DRC on the double-width clock trunk and feeds, whose
+width the deck forbids, the router's leftovers (7 shorts in LVS) and the
+RTL comparison in the pair solver (records `top_route` and `top_signoff`). T10's
 GDS is written from the routed database as it is; the ECO stage that
 repairs timing on its extracted parasitics (run T11) stops in its router on
 a pin without an access point. The RTL is frozen at commit
@@ -62,7 +63,7 @@ figure, with the run that produced it (records in `runs/`, table in
 | Clock insertion and skew, flat | 600 ps, 100 ps | 433.3 ps and 83.8 ps at SS, 294.0 ps and 77.8 ps at FF | own check, T10 |
 | Flat setup and hold with parasitics | 0 | setup -18.0 ps at SS (4 endpoints), hold -7.5 ps at FF (20 endpoints), +11.7 ps at SS | own check, T10 |
 | Top global routing | no overflow | 0 overflow, setup +9.1 ps, hold +2.5 ps (global-route parasitics) | T8 |
-| Top detailed routing, GDS, sign-off | SIGNOFF PASS | routed with 135 violations left, GDS written; full sign-off run fails (setup -9.3 ps, hold -12.1 ps FF, slew, IR 3.8%, 7 shorts, RTL comparison) | T10 |
+| Top detailed routing, GDS, sign-off | SIGNOFF PASS | routed with 135 violations left, GDS written; full sign-off run fails: 21 checks pass; rtl, ir, drc, lvs, slack and electrical fail (setup -9.3 ps, hold -12.1 ps FF, slew, IR 3.8%, double-width clock wires, 7 shorts) | T10 |
 
 ## Required tools
 
