@@ -133,9 +133,10 @@ $(TOP_BUILD)/pictures/congestion.png: $(TOP_BUILD)/route/congestion.csv $(TOP_SC
 	    -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) \
 	    -rd map=$(TOP_BUILD)/route/congestion.csv -rd png=$@ -r $(TOP_SCRIPTS)/congestion_picture.py
 
-# Timing repair on the extracted routed top, routed in an ECO
+# Setup and slew repair on the extracted routed top by flavour swaps,
+# which change neither placement nor wiring
 $(TOP_BUILD)/eco/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl $(TOP_SDC)
-	$(call top_run,eco,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
+	$(call top_run,eco,eco)
 
 # The final stage reads the ECO's database; TOP_FINAL_FROM=route takes the
 # routed database as it is, when the ECO cannot run

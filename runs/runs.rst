@@ -63,6 +63,9 @@ T13   kolding_feu  GDS, sign-off    frozen, state encoding     -16.7      -130.2
                                     kept, empty edge row                                                          on stale pending      top_signoff
                                                                                                                   rows; setup, slew,
                                                                                                                   1 short open
+T13E  kolding_feu  ECO, part of     T13 routed, flavour-swap   +3.7       0            +2.4     0         9       slack, clocks and     top_route
+                   sign-off         ECO                                                                           electrical only;
+                                                                                                                  12 pins over slew
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

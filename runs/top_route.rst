@@ -650,3 +650,62 @@ against the straps' vias and one short on M2 between an entry gate's root
 clock net and a solver net. On extracted parasitics (``final/timing_func.rpt``,
 5% OCV) setup is -11.6 ps at SS and hold +16.7 ps at SS and +2.4 ps at FF in
 both modes; 19 pins exceed the slew limit at SS (T10: 474).
+
+T13's clock once extracted
+--------------------------
+
+The global route's reading of the clock does not hold once the wires are
+extracted. T13's final stage (``final/clock_arrival.rpt``, extracted
+parasitics, SS, early and late averaged) puts the partition pins at 211.2
+to 226.5 ps (282 ps at global route), the north stations 2.2 to 11.7 ps
+before their targets, the south stations 3.1 ps before to 7.5 ps after
+theirs, and the central section 3.8 ps after the stations' mean, inside the
+plan's 10 ps. Global-route parasitics overstate the clock nets by 63 to
+85 ps, the trunk and stations most, and the 46.3 ps that the central
+section seemed early at global route were that overstatement, not a fault
+of the tree.
+
+The setup miss comes from the data path. The worst path runs from
+``pt_ready`` into ``u_point_fifo/stored[2]``, whose leaf of the central
+section's free tree arrives at 387 ps, within the section's own spread of
+377.6 to 408.3 ps; the port budget counts from a pair solver register near
+the mean. Both clock paths are within 1 ps of their global-route reading
+relative to each other (58.6 ps at global route, 59.2 ps extracted, with
+derates), but the data path took 398.9 ps extracted against 381.9 ps at
+global route: the NOR2x1 behind the port buffer, with ten loads, went from
+83.9 to 97.2 ps. The global route's repair stopped at its margin
+(+15.0 ps), legalisation and the third route left +6.2 ps, and extraction
+-11.6 ps (probe scripts on T13's global-route and final databases).
+
+Run T13E: T13's routed database through a flavour-swap ECO
+-----------------------------------------------------------
+
+Run T13E (``build/kolding_feu_t13e``) takes T13's routed database and its
+extracted parasitics through the new ECO stage (``flow/kolding_feu/eco.tcl``)
+and the final stage. The ECO swaps cells to a faster flavour of the same
+cell (R to L, L to SL) on every data path below a 10 ps margin at SS, and
+then the drivers of pins over the slew limit. The three flavours have the
+same outline and the same shapes on every routing layer, so placement and
+wiring do not change and no router runs. The resizer's own swap move
+(``repair_timing -sequence vt_swap``) crashed with signal 11 in the global
+router's callback on the routed database, so the stage swaps masters
+itself and stops with an error if any change is more than a swap.
+
+=====================================  ================
+Step                                   T13E
+=====================================  ================
+setup before the ECO (func, SS)        -13.6 ps
+cells swapped on setup paths           20
+pins over the slew limit               19, then 12
+drivers swapped for slew               5
+setup / hold after the ECO             +6.8 / +2.4 ps
+stage time                             about 6 minutes
+=====================================  ================
+
+The sign-off command's slack, electrical and clocks checks on T13E
+(``signoff run --only slack,electrical,clocks``, ``build/signoff/t13e``)
+give setup +3.7 ps at SS (``pt_ready`` to ``u_point_fifo/pt_data[60]``),
+hold +2.4 ps at FF and +16.7 ps at SS, every clock item passing, and 12
+pins over the slew limit at SS, worst 418.8 ps into
+``u_pair_solver/input_data[173]``, whose driver was already of the fastest
+flavour. An ECO that adds or moves cells is still blocked by DRT-1231.

@@ -1,13 +1,10 @@
 # ------------------------------------------------------------------------
-# eco.tcl: timing repair on the routed top, and the router's leftovers
+# eco.tcl: threshold-voltage swaps on the routed top's setup paths
 # ------------------------------------------------------------------------
 
 source flow/kolding_feu/corners.tcl
-source flow/kolding_feu/fences.tcl
 source flow/kolding_feu/arrivals.tcl
-# The stage ends in detailed routing, whose thread count is pinned by the
-# make variable TOP_ROUTE_THREADS
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count 4
 
 read_db [stage_db route]
 read_spef -corner ss $build_dir/route/$design.spef
@@ -19,131 +16,152 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set out   $build_dir/eco
 file mkdir $out
 
-# Shift paths are repaired with the functional ones, as in the earlier
-# stages
-free_scan_enable
-set_max_fanout 32 [current_design]
-
-proc write_slacks {label} {
-    set_case_analysis 0 [get_ports scan_en]
-    puts [format "%s, functional mode: setup %.1f ps, hold %.1f ps" $label \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-    unset_case_analysis [get_ports scan_en]
-    puts [format "%s, scan_en free: setup %.1f ps, hold %.1f ps" $label \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# The cells of the three flavours have the same outline and the same pin
+# and obstruction shapes on every routing layer; only their implant layers
+# differ. A swap therefore leaves placement and wiring as they are, and the
+# stage runs no router. An ECO that adds or moves cells needs detailed
+# routing again, which stopped with DRT-1231 (a pin without an access point
+# on an untouched flop) in every attempt on run T10's database.
+proc slacks {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    puts [format "%s, functional mode: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label $setup $tns $hold]
+    return [list $setup $hold]
 }
 
-write_slacks "Extracted, before the ECO"
-sta::redirect_file_begin $out/hold_before.rpt
-report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1
+lassign [slacks "Extracted, before the ECO"] setup_before hold_before
+sta::redirect_file_begin $out/setup_before.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
-report_check_types -max_slew -max_capacitance -violators
-
-# ------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------
 
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
-repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 5} message]} {
-    puts "Hold repair stopped: $message"
-}
-
-# Only new and resized cells move in legalisation
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } elseif {![[$inst getMaster] isBlock]} {
-        lappend moved $inst
+# Swaps only, towards the faster flavours, along the worst paths first.
+# The resizer's own swap move crashes here (signal 11 in the global
+# router's callback, which has no route loaded on a routed database), so
+# the swaps are made on the database directly. Each round takes the
+# endpoints below the margin, worst first, and swaps every data-path cell
+# of their worst paths one flavour faster (R to L, L to SL). The margin
+# covers the difference between this session's slack and sign-off's,
+# 5.1 ps on run T13 (-11.6 ps in the final stage, -16.7 ps there).
+set margin 10.0
+set faster {R L L SL}
+set db [ord::get_db]
+proc swap_faster {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+        return 0
     }
-}
-# New buffers join the nearest fence first, or they find no legal rows
-# (DPL-0036 in the first attempt of run T11)
-adopt_new_cells
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
+    if {[[$inst getMaster] isSequential] || [string match ICG* $master] || ![dict exists $::faster $flavour]} {
+        return 0
     }
+    set target [$::db findMaster ${base}_ASAP7_75t_[dict get $::faster $flavour]]
+    if {$target eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $target
+    return 1
 }
-puts "ECO cells placed or resized: [llength $moved]"
-write_db $out/legalized.odb
 
-# The wires of every net that touches a new or resized cell are routed
-# again, and those of the cells beside them too: run T11's first ECO route
-# stopped with DRT-1231 (a pin without an access point) on scan-enable pins
-# of untouched flops next to new buffers, whose old wires blocked the
-# access. Neighbours are the cells of the same row whose outline comes
-# within half a micron of a new or resized cell's, found through bins of
-# 5 um. A reach of a micron in every direction took in 5,036 cells and
-# 8,936 nets in run T11, a quarter of the design, and its router had not
-# ended its first iteration after 30 minutes.
-set bin_size [ord::microns_to_dbu 5.0]
-set reach    [ord::microns_to_dbu 0.5]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
-        for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
-            dict lappend bins $bx,$by $inst
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            incr changed [swap_faster [sta::sta_to_db_inst [$pin instance]]]
         }
     }
+    puts "Swap round $round: $changed cells one flavour faster"
+    if {!$changed} break
 }
-set touched [dict create]
-foreach inst $moved {
-    dict set touched [$inst getName] $inst
-    set box    [$inst getBBox]
-    set left   [expr {[$box xMin] - $reach}]
-    set right  [expr {[$box xMax] + $reach}]
-    set bottom [expr {[$box yMin] + 1}]
-    set top    [expr {[$box yMax] - 1}]
-    for {set bx [expr {$left / $bin_size}]} {$bx <= $right / $bin_size} {incr bx} {
-        for {set by [expr {$bottom / $bin_size}]} {$by <= $top / $bin_size} {incr by} {
-            if {![dict exists $bins $bx,$by]} continue
-            foreach other [dict get $bins $bx,$by] {
-                set obox [$other getBBox]
-                if {[$obox xMax] >= $left && [$obox xMin] <= $right && [$obox yMax] >= $bottom && [$obox yMin] <= $top} {
-                    dict set touched [$other getName] $other
-                }
+
+# A faster flavour also drives a sharper edge. The driver of each pin over
+# its slew limit at SS is swapped one flavour faster, in rounds, which
+# cures the smaller misses; the rest stand in the reports.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set violators [slew_violators]
+puts "Pins over the slew limit before the swaps: [llength $violators]"
+for {set round 0} {$round < 3 && [llength $violators]} {incr round} {
+    set changed 0
+    set drivers [dict create]
+    foreach name $violators {
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            # The database keeps bus brackets in names escaped
+            set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$iterm eq "NULL"} {
+            puts "Slew violator $name is no cell pin; left as it is"
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                dict set drivers [[$other getInst] getName] [$other getInst]
             }
         }
     }
+    dict for {name inst} $drivers {
+        incr changed [swap_faster $inst]
+    }
+    set violators [slew_violators]
+    puts "Slew round $round: $changed drivers one flavour faster, [llength $violators] pins over the limit"
+    if {!$changed} break
 }
-set rerouted 0
-dict for {name inst} $touched {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+
+# Every change must be a swap within one cell's flavours
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        error "the ECO added $name ($master); only flavour swaps are allowed"
+    }
+    set old [dict get $before $name]
+    if {$old ne $master} {
+        if {[regsub {_ASAP7_75t_(L|R|SL)$} $old {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+            error "the ECO resized $name from $old to $master; only flavour swaps are allowed"
         }
+        puts "Swapped $name: $old -> $master"
+        incr swapped
     }
 }
-puts "Cells new, resized or beside them: [dict size $touched]; nets whose wires are routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+if {[dict size $before] != [llength [$block getInsts]]} {
+    error "the ECO removed cells"
+}
 
-# The router also works on the violations that the route stage left open
-detailed_route -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1 \
-    -droute_end_iter $::env(ROUTE_ITERATIONS)
-set violations [check_antennas -report_file $out/antenna.rpt]
-puts "Antenna violations after the ECO: $violations"
+lassign [slacks "Extracted, after $swapped swaps"] setup_after hold_after
+if {$hold_after < 0 && $hold_after < $hold_before} {
+    error [format "the swaps broke hold: %.1f ps against %.1f ps before" $hold_after $hold_before]
+}
+sta::redirect_file_begin $out/setup_after.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
 
-write_db  [stage_db eco]
+write_db [stage_db eco]
