@@ -5,7 +5,10 @@
 TOP_BUILD    ?= $(BUILD)/kolding_feu
 TOP_THREADS  ?= 4
 TOP_ROUTE_THREADS ?= 14
-TOP_ROUTE_ITERATIONS ?= 5
+# Detailed routing ends after iteration TOP_ROUTE_ITERATIONS. Run T13 left
+# 9 violations after iteration 5, which took 6 minutes with 113 open; later
+# iterations work only where violations are left.
+TOP_ROUTE_ITERATIONS ?= 10
 TOP_ORFS     := $(ROOT)/$(TOP_BUILD)/orfs
 TOP_RESULTS  := $(TOP_ORFS)/results/asap7/kolding_feu/base
 TOP_SCRIPTS  := flow/kolding_feu

@@ -111,11 +111,19 @@ foreach {name inst} $partitions {
 # cut, which keeps cells and taps out. Placement blockages would do the
 # same, but the global placer counts every blockage against each fence
 # and then diverges (GPL-0304).
+# The row beside each partition's north and south edges is cut too. The
+# rails follow the rows, and with the rows running up to a partition the
+# M1 and M2 rails on its edge lay 9 nm into its obstruction (8 shorts in
+# run T13's routing check, one for each partition). The bands' M5 straps
+# of either net stop 0.25 to 0.52 um short of a partition (run T13), so
+# they reach the rails of the next rows out, and no row is left with a
+# rail fed only from the channels' straps, as the north edge rail of run
+# T10 was (25 mV, own check top_ir_drop).
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x [expr {$channel_width + $row_height}] \
-    -halo_width_y 0
+    -halo_width_y $row_height
 
 # ------------------------------------------------------------------------
 # Central fence

@@ -46,18 +46,16 @@ set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 
-file delete -force $out/congestion.rpt $out/congestion_repair.rpt
 pin_access
 
-# The route is kept even when it overflows, so that the congestion map
-# can be read. Detailed routing starts only without overflow.
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose -allow_congestion
-write_guides $out/$design.guide
-if {[gui::enabled]} {
-    gui::dump_heatmap Routing $out/congestion.csv
-}
-
-proc overflow_count {report} {
+# A full global route whose overflow is reported under the given name. The
+# route is kept even when it overflows, so that the congestion map can be
+# read. Detailed routing starts only without overflow.
+proc route_globally {name} {
+    set report $::out/$name.rpt
+    file delete -force $report
+    global_route -congestion_iterations 50 -congestion_report_file $report -verbose -allow_congestion
+    write_guides $::out/$::design.guide
     if {![file exists $report]} {
         return 0
     }
@@ -66,7 +64,11 @@ proc overflow_count {report} {
     close $channel
     return $count
 }
-set overflow [overflow_count $out/congestion.rpt]
+
+set overflow [route_globally congestion]
+if {[gui::enabled]} {
+    gui::dump_heatmap Routing $out/congestion.csv
+}
 puts "Global route cells with overflow: $overflow"
 if {$overflow > 0} {
     write_db $out/global_route_failed.odb
@@ -90,19 +92,19 @@ report_tns
 # every pin, and once routed and extracted it missed setup by 9.3 ps, hold
 # at FF by 12.1 ps (scan inputs into the partitions) and slew on 474 pins
 # by up to 171 ps, on long station nets driven by small cells. The margins
-# cover those differences.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+# cover those differences. Run T13, repaired here with margins of 20% of
+# slew and 15 ps of setup, met setup by 6.2 ps and lost 17.8 ps of it once
+# extracted (-11.6 ps, its data paths 4% slower than estimated), and 19
+# pins were still up to 31% over the slew limit: the margins are now 40%
+# and 25 ps.
+repair_design -slew_margin 40 -cap_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 25} message]} {
     puts "Hold repair stopped: $message"
 }
 adopt_new_cells
 detailed_placement
-file delete -force $out/congestion_repair.rpt
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion_repair.rpt \
-    -verbose -allow_congestion
-write_guides $out/$design.guide
-set overflow [overflow_count $out/congestion_repair.rpt]
+set overflow [route_globally congestion_repair]
 puts "Global route cells with overflow after repair: $overflow"
 
 # ------------------------------------------------------------------------
@@ -135,8 +137,8 @@ write_hold_paths $out/hold_global_route.rpt
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Hold slack after the second global route, scan_en free: %.1f ps" $hold_slack]
 set cells_before [llength [$block getInsts]]
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_design -slew_margin 40 -cap_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 100
 if {$hold_slack < 10.0} {
     set_case_analysis 0 [get_ports scan_en]
     if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 5} message]} {
@@ -154,11 +156,7 @@ puts "Cells added on the second route's parasitics: $cells_added"
 adopt_new_cells
 detailed_placement
 check_placement -verbose
-file delete -force $out/congestion_hold.rpt
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion_hold.rpt \
-    -verbose -allow_congestion
-write_guides $out/$design.guide
-set overflow [overflow_count $out/congestion_hold.rpt]
+set overflow [route_globally congestion_hold]
 puts "Global route cells with overflow after hold repair: $overflow"
 estimate_parasitics -global_routing
 write_hold_paths $out/hold_global_route_repaired.rpt

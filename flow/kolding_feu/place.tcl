@@ -23,25 +23,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 
-# ------------------------------------------------------------------------
-# Empty row above each partition
-# ------------------------------------------------------------------------
-
-# The north band's M5 straps stop half a micron above a partition's edge,
-# so the VSS rail on that edge is fed only from the channels' straps,
-# about 97 um apart. The cells on that row of run T10 dropped 25 mV (own
-# check top_ir_drop). The row is kept free of cells: the north fences
-# start above it, and a blockage covers it until legalisation. The
-# blockage then goes, since its taps fail the placement check under it.
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set edge_rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set outline [$inst getBBox]
-        lappend edge_rows [odb::dbBlockage_create $block [$outline xMin] [$outline yMax] \
-            [$outline xMax] [expr {[$outline yMax] + $row_height}]]
-    }
-}
 
 # ------------------------------------------------------------------------
 # Global placement
@@ -68,8 +50,9 @@ foreach inst [$block getInsts] {
 foreach partition $partitions {
     regexp {(\d+)$} [$partition getName] -> beam
     set outline [$partition getBBox]
+    # The row beside each edge of the partition is cut in the floorplan
     set north [list [$outline xMin] [expr {[$outline yMax] + $row_height}] [$outline xMax] [$core yMax]]
-    set south [list [$outline xMin] [$core yMin]    [$outline xMax] [$outline yMin]]
+    set south [list [$outline xMin] [$core yMin] [$outline xMax] [expr {[$outline yMin] - $row_height}]]
     foreach {side box} [list north $north south $south] {
         set members [dict get $units u_${side}_$beam]
         foreach inst $members {
@@ -113,9 +96,6 @@ adopt_new_cells
 
 detailed_placement
 optimize_mirroring
-foreach blockage $edge_rows {
-    odb::dbBlockage_destroy $blockage
-}
 check_placement -verbose
 
 # ------------------------------------------------------------------------
