@@ -213,3 +213,13 @@ The check leaves the following out.
 - The partition's 28.45 mW counts its four SRAMs at their Liberty figures,
   21.29 mW of macro power, above the 2.5 mW each that the limit counts.
 - Only run T10's database was checked.
+
+Flat timing on run T13E
+-----------------------
+
+``make flat-timing`` on run T13E's final netlist and SPEF (T13's routed
+database after the flavour-swap ECO; ``CHECK_DIR=build/checks_t13e``)
+passes both figures: ``flat_setup`` +3.9 ps at SS in the functional mode
+(+82.6 ps in shift), ``flat_hold`` +2.4 ps at FF and +16.7 ps at SS in both
+modes, with no violating endpoint. The other own checks were not run on
+T13E.

@@ -246,3 +246,12 @@ channel_width               10.064 um                                           
 top_ir_drop                 0.68% VDD, 0.79% VSS (T10: 0.69%, 3.57%)            PASS
 scan_shift_top              35 chains, 33,592 flops, 8,820 cycles at 10 ns      PASS
 ==========================  ==================================================  =======
+
+IR item run again with version 1.6d
+-----------------------------------
+
+The command's ``ir`` item was run again on T13's database with version
+1.6d (``signoff run signoff/kolding_feu.toml -D build=build/kolding_feu_t13
+--only power,ir --out build/signoff/t13_ir``): 236.49 mW, and a drop of
+3.7576% on VDD and 3.8061% on VSS at ``u_channel_6``, the figures of the
+full run to the last digit. The ``tool:`` row stays.

@@ -22,11 +22,17 @@ every corner and 21 checks in all. It misses setup at SS by 16.7 ps
 and the router's leftovers open; its other failures are pending rows that
 no longer fail and have been removed. The sign-off command's IR figure
 (3.8%) is a fault of its model of a hardened partition, and the project's
-own check gives 0.79% in its place. Once routed, the central section's clock
-arrives 46 ps before the stations' mean, which costs the setup miss. The
-ECO stage that would repair timing on extracted parasitics stops in its
-router (`DRT-1231`, cause not found), so T13's GDS is written from the
-routed database. The RTL is frozen at commit `beab8e4`
+own check gives 0.79% in its place. Once extracted, T13's clock is within
+the plan (central section 3.8 ps after the stations' mean); the setup miss
+comes from data paths that global-route parasitics read about 4% fast. The
+ECO stage now swaps cells on the routed database to a faster flavour of the
+same outline and shapes, with no router: on T13's routed database (run
+T13E) the command's slack check passes with setup +3.7 ps at SS and hold
++2.4 ps at FF, and 12 pins stay over the slew limit. No full sign-off run
+of a top through that stage has been made yet. Run T15 (rows beside each
+partition cut against the rail shorts, larger repair margins at global
+route, up to eleven detailed-routing iterations) was started and has no
+recorded figure yet. The RTL is frozen at commit `beab8e4`
 (`runs/rtl_freeze.rst`).
 
 ![Routed top, run T13: M4 (cyan), M5 (blue), M6 (green) and M7 (orange); partitions in a row, central section in the middle, station bands at the edges](runs/kolding_feu_route.png)
@@ -67,7 +73,7 @@ figure, with the run that produced it (records in `runs/`, table in
 | Partition size | 52,000 cells | 45,251 cells synthesized | P6 |
 | Top size | 28,000 cells | 22,971 cells synthesized (state encoding kept) | T13 (S2: 23,030) |
 | Clock insertion and skew, flat | 600 ps, 100 ps | 425.2 ps and 65.7 ps at SS, 295.5 ps and 75.1 ps at FF | own check, T13 |
-| Flat setup and hold with parasitics | 0 | setup -16.4 ps at SS (12 endpoints), hold +2.4 ps at FF and +16.7 ps at SS | own check, T13 |
+| Flat setup and hold with parasitics | 0 | setup -16.4 ps at SS (12 endpoints), hold +2.4 ps at FF and +16.7 ps at SS; after the flavour-swap ECO setup +3.9 ps, hold unchanged | own check, T13; T13E |
 | Top global routing | no overflow | 0 overflow, setup +6.2 ps, hold +4.8 ps (global-route parasitics) | T13 |
 | Top detailed routing, GDS, sign-off | SIGNOFF PASS | routed with 9 violations left, GDS written; full sign-off run: 21 checks pass, setup -16.7 ps at SS, slew on 19 pins, 1 short, router leftovers and IR (tool) open | T13 |
 | Static IR drop, top | 2% | 0.68% VDD, 0.79% VSS (own check `top_ir_drop`; the command reads 3.76% and 3.81% with its lumped model) | own check, T13 |
@@ -104,7 +110,7 @@ the synthesized top; and prints `N passed, N failed`.
 | `make views` | hand-off views of both levels in `build/views/`: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make channel-final` | partition from synthesis through placement, clock tree, routing, ECO, fill, extraction and GDS in `build/feu_channel/` |
 | `make channel-views` | partition LEF abstract and Liberty, one corner to a session, from the routed database |
-| `make top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | top on the partition views in `build/kolding_feu/`: floorplan to clock trees; global routing with timing repair; detailed routing (`TOP_ROUTE_THREADS`, 14, and `TOP_ROUTE_ITERATIONS`, 5); timing repair on extracted parasitics, routed as an ECO; fill, netlist, SPEF and GDS |
+| `make top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | top on the partition views in `build/kolding_feu/`: floorplan to clock trees; global routing with timing repair; detailed routing (`TOP_ROUTE_THREADS`, 14, and `TOP_ROUTE_ITERATIONS`, 10); setup and slew repair on extracted parasitics by flavour swaps, with no router; fill, netlist, SPEF and GDS |
 | `make own-checks` | the own checks below, with a miss listed in `signoff/pending` counted as open |
 | `make own-checks-bad` | each own check on a bad input, which must fail |
 | `make scan-sim-channel scan-sim-top scan-sim-broken` | scan shift through every chain at 100 MHz; the last on a cut chain, which must fail |
@@ -164,21 +170,27 @@ the digit when it lumps the current the same way (`make top-ir-lumped`).
   has one short and 9 router violations left, all in the central section's
   column at x = 434 um over an M5 strap pair. The routing trace also finds
   VSS's M2 rail on each partition's south edge over the partition's M2
-  obstruction (8 shorts, on T10 too).
-- The clock trunk at the minimum width routes on M4 and arrives about 50 ps
-  later at global route than the tree stage estimated. The central section
-  is then clocked 46 ps before the stations' mean and the south stations 20
-  to 27 ps after their targets (run T13). At double width (T10) the balance
-  held but the deck's width and bend rules failed, and three times the width
-  on M6 and M7 alone made it worse (probe T14).
-- The ECO stage stops in its router with DRT-1231 on
+  obstruction (8 shorts, on T10 too). After the flavour-swap ECO (run T13E,
+  slack, electrical and clocks checks only) setup is +3.7 ps and 12 pins
+  are over the slew limit, their drivers already of the fastest flavour.
+  The rows beside each partition are now cut, which takes the rails off
+  its edges; no routed run has shown it yet.
+- Global-route parasitics overstate the clock nets by 63 to 85 ps at SS
+  (T13: partition pins 282 ps there, 211 to 227 ps extracted), so the
+  clock balance read at global route (central section 46 ps early) does
+  not hold; extracted, the central section is 3.8 ps after the stations'
+  mean. Data paths read about 4% fast there (T13's worst: 381.9 against
+  398.9 ps).
+- An ECO that adds or moves cells stops in its router with DRT-1231 on
   `u_ring_node/capture[920]`'s scan-enable pin on T10's database, although
   no cell beside that flop changes; padding new cells crashes the
   legaliser, and working out every access point again does not help. The
-  top's GDS is written from the routed database without the ECO.
+  ECO stage therefore only swaps flavours, which cannot mend the slew
+  misses whose drivers are already of the fastest flavour.
 - The sign-off command's `ir` item lumps each partition's current at the
   middle of its straps (see Own checks), and stays open with a `tool:`
-  reason.
+  reason. Run again with the command's version 1.6d on T13's database
+  (`signoff run --only power,ir`), it reads the same 3.76% and 3.81%.
 - The partition's SRAM clock pins lie -12.0 to +6.3 ps from its flops' mean
   (run P8; P7: -13.2 to +6.7 ps), so one of the four is outside the plan's
   10 ps.
