@@ -134,6 +134,76 @@ for {set round 0} {$round < 3 && [llength $violators]} {incr round} {
     if {!$changed} break
 }
 
+# Hold misses left at FF: the first cell of each missing path, launching
+# flop included, whose every pin keeps at least the setup reserve is swapped
+# one flavour slower (SL to L, L to R), in rounds. A cell swapped faster
+# above is left as it is. On run T15 the misses were four scan-shift paths
+# of the point FIFO, -2.7 ps at worst, whose hold buffers are already of
+# the slowest flavour.
+set hold_margin   2.0
+set setup_reserve 25.0
+set slower {SL L L R}
+set made_faster {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend made_faster $name
+    }
+}
+proc setup_reserve_ok {sta_inst} {
+    foreach pin [get_pins -of_objects $sta_inst] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $::setup_reserve} {
+            return 0
+        }
+    }
+    return 1
+}
+proc swap_slower {sta_inst} {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+        return 0
+    }
+    if {[string match ICG* $master] || ![dict exists $::slower $flavour]
+        || [$inst getName] in $::made_faster || ![setup_reserve_ok $sta_inst]} {
+        return 0
+    }
+    set target [$::db findMaster ${base}_ASAP7_75t_[dict get $::slower $flavour]]
+    if {$target eq "NULL"} {
+        return 0
+    }
+    $inst swapMaster $target
+    return 1
+}
+for {set round 0} {$round < 4} {incr round} {
+    # The paths are read before any swap: a swapped flop rebuilds its
+    # timing arcs, which the path objects still point to.
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                          -slack_max $hold_margin -sort_by_slack] {
+        set cells {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            lappend cells [$pin instance]
+        }
+        lappend paths $cells
+    }
+    set changed 0
+    foreach cells $paths {
+        foreach sta_inst $cells {
+            if {[swap_slower $sta_inst]} {
+                puts "Hold round $round: [get_full_name $sta_inst] one flavour slower"
+                incr changed
+                break
+            }
+        }
+    }
+    puts "Hold round $round: [llength $paths] endpoints below $hold_margin ps, $changed cells one flavour slower"
+    if {!$changed} break
+}
+
 # Every change must be a swap within one cell's flavours
 set swapped 0
 foreach inst [$block getInsts] {
@@ -158,6 +228,9 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 lassign [slacks "Extracted, after $swapped swaps"] setup_after hold_after
 if {$hold_after < 0 && $hold_after < $hold_before} {
     error [format "the swaps broke hold: %.1f ps against %.1f ps before" $hold_after $hold_before]
+}
+if {$setup_after < 0 && $setup_after < $setup_before} {
+    error [format "the swaps broke setup: %.1f ps against %.1f ps before" $setup_after $setup_before]
 }
 sta::redirect_file_begin $out/setup_after.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
