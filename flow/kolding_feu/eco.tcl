@@ -57,20 +57,26 @@ foreach inst [$block getInsts] {
 set margin 10.0
 set faster {R L L SL}
 set db [ord::get_db]
-proc swap_faster {inst} {
+# Swaps an instance one step along the flavour map (a dict from flavour to
+# flavour); clock gates, and flops unless allowed, keep their flavour.
+proc swap_flavour {inst steps {sequential 0}} {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
         return 0
     }
-    if {[[$inst getMaster] isSequential] || [string match ICG* $master] || ![dict exists $::faster $flavour]} {
+    if {[string match ICG* $master] || ![dict exists $steps $flavour]
+        || (!$sequential && [[$inst getMaster] isSequential])} {
         return 0
     }
-    set target [$::db findMaster ${base}_ASAP7_75t_[dict get $::faster $flavour]]
+    set target [$::db findMaster ${base}_ASAP7_75t_[dict get $steps $flavour]]
     if {$target eq "NULL"} {
         return 0
     }
     $inst swapMaster $target
     return 1
+}
+proc swap_faster {inst} {
+    return [swap_flavour $inst $::faster]
 }
 
 for {set round 0} {$round < 6} {incr round} {
@@ -161,20 +167,10 @@ proc setup_reserve_ok {sta_inst} {
 }
 proc swap_slower {sta_inst} {
     set inst [sta::sta_to_db_inst $sta_inst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+    if {[$inst getName] in $::made_faster || ![setup_reserve_ok $sta_inst]} {
         return 0
     }
-    if {[string match ICG* $master] || ![dict exists $::slower $flavour]
-        || [$inst getName] in $::made_faster || ![setup_reserve_ok $sta_inst]} {
-        return 0
-    }
-    set target [$::db findMaster ${base}_ASAP7_75t_[dict get $::slower $flavour]]
-    if {$target eq "NULL"} {
-        return 0
-    }
-    $inst swapMaster $target
-    return 1
+    return [swap_flavour $inst $::slower 1]
 }
 for {set round 0} {$round < 4} {incr round} {
     # The paths are read before any swap: a swapped flop rebuilds its
