@@ -208,4 +208,20 @@ R10         T13    flat clock as for T10: insertion 425.2 ps and skew 65.7 ps at
 R11         T13    flat hold across both levels with extracted parasitics: +2.4 ps at FF
                    and +16.7 ps at SS in both modes; the top alone in sign-off meets hold
                    at every corner (+2.4 ps at FF)
+R10         T15H   flat clock as for T10: insertion 435.3 ps and skew 81.3 ps at SS,
+                   294.1 ps and 72.6 ps at FF; extracted (final stage's clock report, early
+                   and late averaged), the partition pins spread by 19.8 ps, the stations
+                   lie -9.8 to +9.3 ps from their targets and the central section +5.6 ps
+                   from the stations' mean at SS; at FF the north stations are 25.0 to
+                   32.6 ps and the south stations 9.3 to 17.1 ps before their targets, and
+                   the central section 8.4 ps before the mean. T13's global-route reading
+                   above (46 ps early) was the global router's overstatement of the clock
+                   nets: extracted, T13's central section was +3.8 ps
+R11         T15H   flat hold across both levels with extracted parasitics: +2.1 ps at FF
+                   and +21.1 ps at SS in both modes, after the ECO stage swapped 29 point
+                   FIFO flops one flavour slower (T15 before it: -2.7 ps at FF on four
+                   scan-in pins)
+R12         T15H   flat, at the top: SRAM clock pins -11.7 to +6.6 ps from their
+                   partition's flop mean at SS and -7.1 to +7.4 ps at FF, in every
+                   partition; one of four outside the 10 ps window at SS, as in P8
 ==========  =====  ===========================================================================

@@ -223,3 +223,31 @@ passes both figures: ``flat_setup`` +3.9 ps at SS in the functional mode
 (+82.6 ps in shift), ``flat_hold`` +2.4 ps at FF and +16.7 ps at SS in both
 modes, with no violating endpoint. The other own checks were not run on
 T13E.
+
+Own checks on run T15H
+----------------------
+
+``make -k flat-timing flat-clock hold-vt-top channel-width scan-sim-top``
+and ``make top-ir-drop`` ran on run T15H's final netlist, SPEF and
+database with P8's views (``CHECK_DIR=build/checks_t15h``,
+``TOP_CHAINS=build/kolding_feu_t15h/scan/chains.txt``, the power of T15H's
+sign-off run). Every check passes.
+
+==========================  ==================================================  =======
+Key                         Figure                                              Verdict
+==========================  ==================================================  =======
+flat_setup                  +13.7 ps at SS, func (+54.6 ps in shift)            PASS
+flat_hold                   +2.1 ps at FF, +21.1 ps at SS, both modes           PASS
+flat_clock_insertion        435.3 ps at SS, 294.1 ps at FF                      PASS
+flat_clock_skew             81.3 ps at SS, 72.6 ps at FF                        PASS
+hold_buffer_area_top        7.46%, 7,362 buffers                                PASS
+vt_mix_top                  12.95% SLVT                                         PASS
+channel_width               10.064 um                                           PASS
+top_ir_drop                 0.72% VDD, 0.79% VSS                                PASS
+scan_shift_top              35 chains, 33,592 flops                             PASS
+==========================  ==================================================  =======
+
+Flat, at the top, the SRAM clock pins lie -11.7 to +6.6 ps from their
+partition's flop mean at SS and -7.1 to +7.4 ps at FF in every partition
+(``flat_clock/SS_func.rpt``), so one of four stays outside the plan's
+10 ps window at SS, as in P8 alone.

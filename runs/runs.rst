@@ -9,7 +9,7 @@ on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
 sign-off command recorded (``--record``) for the last run of each level made with it, P8
-and T13.
+and T15H.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -66,6 +66,11 @@ T13   kolding_feu  GDS, sign-off    frozen, state encoding     -16.7      -130.2
 T13E  kolding_feu  ECO, part of     T13 routed, flavour-swap   +3.7       0            +2.4     0         9       slack, clocks and     top_route
                    sign-off         ECO                                                                           electrical only;
                                                                                                                   12 pins over slew
+T15   kolding_feu  GDS, sign-off    frozen, on P8 views, cut   +19.3      0            -2.7     0         1       fails hold at FF      top_route,
+                                    edge rows, repair margins                                                     only (4 scan-in       top_signoff
+                                                                                                                  pins); stale rows
+T15H  kolding_feu  GDS, sign-off    T15 routed, ECO with hold  +19.3      0            +2.1     0         1       SIGNOFF OPEN:         top_route,
+                                    swaps                                                                         mutants, ir (tool)    top_signoff
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

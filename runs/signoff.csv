@@ -15,16 +15,16 @@ feu_channel,timed_endpoints,15785
 feu_channel,wire_length_um,215480
 kolding_feu,bench_pair_cycles,24131
 kolding_feu,bench_pass_cycles,548
-kolding_feu,cell_area_um2,7093.08
+kolding_feu,cell_area_um2,7196.06
 kolding_feu,core_area_um2,190471
 kolding_feu,die_area_um2,191523
 kolding_feu,excepted_endpoints,6788
 kolding_feu,exceptions,13
-kolding_feu,hold_slack_ns,0.002415
+kolding_feu,hold_slack_ns,0.002115
 kolding_feu,max_delays_ns,1
 kolding_feu,period_ns,1
-kolding_feu,power_mw,236.487
-kolding_feu,setup_slack_ns,-0.016678
+kolding_feu,power_mw,236.56
+kolding_feu,setup_slack_ns,0.01933
 kolding_feu,synth_cells,22963
 kolding_feu,timed_endpoints,50851
-kolding_feu,wire_length_um,939727
+kolding_feu,wire_length_um,945248

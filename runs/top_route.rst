@@ -709,3 +709,95 @@ hold +2.4 ps at FF and +16.7 ps at SS, every clock item passing, and 12
 pins over the slew limit at SS, worst 418.8 ps into
 ``u_pair_solver/input_data[173]``, whose driver was already of the fastest
 flavour. An ECO that adds or moves cells is still blocked by DRT-1231.
+
+Run T15: cut edge rows, larger repair margins, eleven routing iterations
+------------------------------------------------------------------------
+
+Run T15 (``build/kolding_feu_t15``, flow of commit ``ad506bc``) is T13's
+netlist and views with three changes. The row beside each partition's north
+and south edges is cut by the tap step's halo, so that no M1 or M2 rail runs
+along a partition's edge over its obstruction (T13's 8 rail shorts); global
+route repairs with 40% slew margin and 25 ps setup margin (T13 lost 17.8 ps
+and kept 19 slew misses once extracted); detailed routing runs up to
+iteration 10. The tree stage gave 4,521 hold buffers (4.96% of the cell
+area). Global route took 61.5 minutes at 4 threads.
+
+=====================================  ================  ================
+Step                                   T13               T15
+=====================================  ================  ================
+first route, setup / hold              -22.3 / -48.2 ps  -18.4 / -45.8 ps
+slew repair                            1,281 buffers on  2,475 buffers on
+                                       582 nets          1,021 nets
+second route, hold with scan_en free   +0.1 ps           +4.0 ps
+second slew repair                     n/a               151 buffers on
+                                                         90 nets
+third route, setup / hold (func)       +6.2 / +4.8 ps    +32.8 / +2.1 ps
+overflow                               0                 0
+wire                                   1,036.9 mm        1,042.6 mm
+=====================================  ================  ================
+
+The first detailed route was stopped by the end of a working session at
+60% of iteration 0 and started again from the saved global-route database.
+It took 137 minutes at 14 threads (peak 26.7 GB) over eleven iterations.
+
+=========  ==========  ==========
+Iteration  T13         T15
+=========  ==========  ==========
+0          11,751      16,545
+1          3,250       3,548
+2          2,749       3,038
+3          272         368
+4          113         70
+5          9           26
+6                      26
+7                      23
+8                      6
+9                      6
+10                     1
+=========  ==========  ==========
+
+The one violation left (``route/route_drc.rpt``) is an M2 spacing fault at
+x = 434.2 um, y = 95.7 um between the root clock net of a pair solver entry
+gate and a signal net, in the central section's column over the M5 strap
+pair where T13's short was. The net carries the trunk's non-default rule
+(double spacing); the sign-off command holds such nets to the LEF's spacing
+and its routing check passes.
+
+Extracted (``final/timing_func.rpt``, 5% OCV), setup is +30.4 ps at SS
+(the sign-off command: +19.3 ps) and hold +21.1 ps at SS in both modes; hold at FF misses by 2.7 ps on four
+endpoints (TNS -4.8 ps), all scan-in pins of the point FIFO's output
+registers fed from its entry registers through three hold buffers that are
+already of the slowest flavour. No pin exceeds the slew limit. The ECO
+stage, which then had no hold step, found no setup path below its 10 ps
+margin and swapped nothing. Extracted, the partition pins spread by 19.8 ps
+at SS (T13: 15.3 ps) and the central section is 5.6 ps after the stations'
+mean (``final/clock_arrival.rpt``).
+
+Run T15H: T15's routed database through the ECO stage with hold swaps
+---------------------------------------------------------------------
+
+The ECO stage now also takes each hold path below 2 ps at FF and swaps its
+first cell, launching flop included, one flavour slower (SL to L, L to R),
+provided that every pin of the cell keeps 25 ps of setup slack; a cell that
+the stage swapped faster is left as it is. Run T15H
+(``build/kolding_feu_t15h``) is T15's build folder, linked up to its routed
+database, through the new stage and the final stage.
+
+=====================================  ================
+Step                                   T15H
+=====================================  ================
+setup / hold before the ECO            +13.7 / -2.7 ps
+cells swapped on setup paths           0
+pins over the slew limit               0
+endpoints below 2 ps of hold           28, then 1
+flops swapped L to R                   29 (point FIFO entry registers)
+setup / hold after the ECO             +13.7 / +2.1 ps
+stage time                             71 s
+=====================================  ================
+
+The worst setup path is the same in every reading, ``pt_ready`` into
+``u_point_fifo/pt_data[47]``, but the readings differ: +13.7 ps in the ECO
+stage and in the flat own check, +30.4 ps in the final stage's report and
++19.3 ps in the sign-off command's run on T15. On T13 the final stage read
+5.1 ps above the command; the larger spread here was not traced. In the
+final stage hold is +2.1 ps at FF in both modes, and setup is unchanged.

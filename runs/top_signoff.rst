@@ -247,6 +247,49 @@ top_ir_drop                 0.68% VDD, 0.79% VSS (T10: 0.69%, 3.57%)            
 scan_shift_top              35 chains, 33,592 flops, 8,820 cycles at 10 ns      PASS
 ==========================  ==================================================  =======
 
+Top-level sign-off: runs T15 and T15H
+-------------------------------------
+
+Run T15 (``signoff run signoff/kolding_feu.toml -D build=build/kolding_feu_t15
+--out build/signoff/kolding_feu_t15 -j 12 --record``) judges T15's
+database through the ECO stage as it was then, with no hold step (record
+``top_route``). It ended in about 44 minutes with SIGNOFF FAIL: hold at FF missed
+by 2.7 ps in both modes on four scan-in pins of the point FIFO's output
+registers (TNS -4.8 ps), and four pending rows no longer failed (setup at
+SS, slew, the LVS short and routing), which are now removed. Setup at SS
+passed with +19.3 ps.
+
+Run T15H judges the same routed database after the ECO stage's hold step
+(29 point FIFO flops one flavour slower), by the same command with
+``build=build/kolding_feu_t15h``. It ended in about 49 minutes with SIGNOFF OPEN:
+27 checks passed and two are open, both on rows of ``signoff/pending``;
+``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had nothing
+to judge. Its figures are in ``runs/signoff.csv``.
+
+==============  ========================================  ==========================================
+Check           T13                                       T15H
+==============  ========================================  ==========================================
+slack setup SS  -16.7 ps, 12 endpoints                    +19.3 ps (``pt_ready`` to
+                                                          ``u_point_fifo/pt_data[47]``)
+slack hold FF   +2.4 ps                                   +2.1 ps, both modes
+electrical      19 pins over the slew limit at SS         0 (worst 284.2 ps against 320 ps)
+lvs             1 short                                   no short, no open
+routing         9 router violations                       pass, 0 violations as the command reads
+                                                          them
+drc             none in the 401 windows drawn             none in the 401 windows drawn
+clocks          pass                                      pass; clk port skew 34.5 ps at SS
+ir              3.76% VDD, 3.81% VSS (lumped)             3.76%, 3.81% (lumped, the same figure)
+mutants         24 of 30, 19 of 20                        24 of 30, 19 of 20 (the same draw)
+==============  ========================================  ==========================================
+
+The router's own report keeps one M2 spacing fault on a clock net with a
+double-spacing rule (record ``top_route``); the command's routing check
+holds nets with such a rule to the LEF's spacing. The ``drc`` deck ran on
+401 of the die's 2001 windows, as the command draws them. The two open
+items stand in ``signoff/pending``: the top's mutant draw, and the ``ir``
+item with its ``tool:`` reason, for which the own check ``top_ir_drop``
+reads 0.72% on VDD and 0.79% on VSS on T15H (record ``own_checks``).
+
 IR item run again with version 1.6d
 -----------------------------------
 

@@ -13,29 +13,22 @@ and the pair solver in a central section.
 
 The design is **not signed off**. The partition is routed to GDS and passes
 its full sign-off run (run P8, SIGNOFF PASS, 28 checks; P8 rebuilds P7 from
-the same files). The top is routed to GDS on P8's views (run T13): detailed
-routing left 9 violations after six iterations in 94 minutes at 14 threads,
-all in one column of the central section. Its full sign-off run (record
-`top_signoff`) passes the RTL comparison, DRC on the windows drawn, hold at
-every corner and 21 checks in all. It misses setup at SS by 16.7 ps
-(`pt_ready` into the point FIFO), slew on 19 pins at SS, and has one short
-and the router's leftovers open; its other failures are pending rows that
-no longer fail and have been removed. The sign-off command's IR figure
-(3.8%) is a fault of its model of a hardened partition, and the project's
-own check gives 0.79% in its place. Once extracted, T13's clock is within
-the plan (central section 3.8 ps after the stations' mean); the setup miss
-comes from data paths that global-route parasitics read about 4% fast. The
-ECO stage now swaps cells on the routed database to a faster flavour of the
-same outline and shapes, with no router: on T13's routed database (run
-T13E) the command's slack check passes with setup +3.7 ps at SS and hold
-+2.4 ps at FF, and 12 pins stay over the slew limit. No full sign-off run
-of a top through that stage has been made yet. Run T15 (rows beside each
-partition cut against the rail shorts, larger repair margins at global
-route, up to eleven detailed-routing iterations) was started and has no
-recorded figure yet. The RTL is frozen at commit `beab8e4`
+the same files). The top is routed to GDS on P8's views (run T15, with the
+ECO stage's hold swaps as T15H): detailed routing left one violation after
+eleven iterations in 137 minutes at 14 threads, an M2 spacing fault of a
+clock net with a double-spacing rule in the central section, which the
+sign-off command's routing check, holding such nets to the LEF's spacing,
+passes. Its full sign-off run (T15H, record `top_signoff`) ends SIGNOFF
+OPEN: every check passes but two that stand open in `signoff/pending`, the
+top's mutant draw (24 of 30 against a bar of 26, whose six survivors change
+no port value in any reachable state but are not decided by the command's
+proof) and the IR item, where the command's lumped model of a hardened
+partition reads 3.8% and the project's own check 0.79%. T15 without the
+ECO stage's hold swaps missed hold at FF by 2.7 ps on four scan-in pins of
+the point FIFO. The RTL is frozen at commit `beab8e4`
 (`runs/rtl_freeze.rst`).
 
-![Routed top, run T13: M4 (cyan), M5 (blue), M6 (green) and M7 (orange); partitions in a row, central section in the middle, station bands at the edges](runs/kolding_feu_route.png)
+![Routed top, run T15H: M4 (cyan), M5 (blue), M6 (green) and M7 (orange); partitions in a row, central section in the middle, station bands at the edges](runs/kolding_feu_route.png)
 
 ![Routed partition, run P6: SRAM stacks on both edges, M4 and M5 wires, fill in the dark areas](runs/feu_channel_route.png)
 
@@ -60,23 +53,24 @@ figure, with the run that produced it (records in `runs/`, table in
 | Hold buffers, partition | under 10% of cell area | 1.26% (P6 2.15%) | own check, P7 |
 | SLVT share, partition | at most 35% of cells | 22.5% (P6 22.0%) | own check, P7 |
 | Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off P6 |
-| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | M1 |
+| Mutants, top | 26 of 30, 14 of 20 | 24 of 30, 19 of 20 | M1, sign-off T15H |
 | Coverage, lines and branches | 90% | top 99.84% and 99.56%, partition 99.77% and 99.81% | C1 |
 | Scan shift, partition | every chain | 4 chains of 742, pass on the routed netlists | P3, P5, P6, P7 |
-| Scan shift, top | every chain | 35 chains of 742 to 4,313 flops (33,592 flops) pass on the routed netlist | T13 (T10) |
+| Scan shift, top | every chain | 35 chains of 742 to 4,313 flops (33,592 flops) pass on the routed netlist | T15H (T13, T10) |
 | Four-state simulation | no unknown control output | pass | gate simulation record |
-| Top trunk, spread of the partition pins | 20 ps | 0.5 ps at SS, 0.4 ps at FF (placement parasitics) | T4 |
+| Top trunk, spread of the partition pins | 20 ps | 19.8 ps at SS, 16.6 ps at FF extracted (T4: 0.5 ps and 0.4 ps on placement parasitics) | T15H |
 | Top setup and hold after the tree | 0 | func: setup +32.5 ps SS, hold -4.0 ps FF; shift: setup +28.7 ps SS, hold -40.1 ps SS, mended in the route stage (placement parasitics) | T8 |
-| Channels between partitions | at most 12 um | 10.064 um | own check, T13 |
-| SLVT share, top | at most 35% of cells | 12.11% (routed database) | own check, T13 |
-| Hold buffers, top | under 10% of cell area | 7.52%, 7,319 buffers (routed database) | own check, T13 |
+| Channels between partitions | at most 12 um | 10.064 um | own check, T15H |
+| SLVT share, top | at most 35% of cells | 12.95% (routed database; T13 12.11%) | own check, T15H |
+| Hold buffers, top | under 10% of cell area | 7.46%, 7,362 buffers (routed database) | own check, T15H |
 | Partition size | 52,000 cells | 45,251 cells synthesized | P6 |
-| Top size | 28,000 cells | 22,971 cells synthesized (state encoding kept) | T13 (S2: 23,030) |
-| Clock insertion and skew, flat | 600 ps, 100 ps | 425.2 ps and 65.7 ps at SS, 295.5 ps and 75.1 ps at FF | own check, T13 |
-| Flat setup and hold with parasitics | 0 | setup -16.4 ps at SS (12 endpoints), hold +2.4 ps at FF and +16.7 ps at SS; after the flavour-swap ECO setup +3.9 ps, hold unchanged | own check, T13; T13E |
-| Top global routing | no overflow | 0 overflow, setup +6.2 ps, hold +4.8 ps (global-route parasitics) | T13 |
-| Top detailed routing, GDS, sign-off | SIGNOFF PASS | routed with 9 violations left, GDS written; full sign-off run: 21 checks pass, setup -16.7 ps at SS, slew on 19 pins, 1 short, router leftovers and IR (tool) open | T13 |
-| Static IR drop, top | 2% | 0.68% VDD, 0.79% VSS (own check `top_ir_drop`; the command reads 3.76% and 3.81% with its lumped model) | own check, T13 |
+| Top size | 28,000 cells | 22,971 cells synthesized (state encoding kept) | T13 and T15 (S2: 23,030) |
+| Clock insertion and skew, flat | 600 ps, 100 ps | 435.3 ps and 81.3 ps at SS, 294.1 ps and 72.6 ps at FF | own check, T15H |
+| Flat setup and hold with parasitics | 0 | setup +13.7 ps at SS, hold +2.1 ps at FF and +21.1 ps at SS, both modes | own check, T15H |
+| Top global routing | no overflow | 0 overflow, setup +32.8 ps, hold +2.1 ps (global-route parasitics) | T15 |
+| Top detailed routing, GDS, sign-off | SIGNOFF PASS | routed with 1 router violation left (a double-spacing rule), GDS written; full sign-off run SIGNOFF OPEN: every check passes but mutants and IR (tool), both pending | T15H |
+| Top setup and hold, sign-off | 0 | setup +19.3 ps at SS, hold +2.1 ps at FF, both modes; slew 284.2 ps at worst (limit 320 ps) | sign-off T15H |
+| Static IR drop, top | 2% | 0.72% VDD, 0.79% VSS (own check `top_ir_drop`; the command reads 3.76% and 3.81% with its lumped model) | own check, T15H |
 
 ## Required tools
 
@@ -110,7 +104,7 @@ the synthesized top; and prints `N passed, N failed`.
 | `make views` | hand-off views of both levels in `build/views/`: GDS, DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
 | `make channel-final` | partition from synthesis through placement, clock tree, routing, ECO, fill, extraction and GDS in `build/feu_channel/` |
 | `make channel-views` | partition LEF abstract and Liberty, one corner to a session, from the routed database |
-| `make top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | top on the partition views in `build/kolding_feu/`: floorplan to clock trees; global routing with timing repair; detailed routing (`TOP_ROUTE_THREADS`, 14, and `TOP_ROUTE_ITERATIONS`, 10); setup and slew repair on extracted parasitics by flavour swaps, with no router; fill, netlist, SPEF and GDS |
+| `make top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | top on the partition views in `build/kolding_feu/`: floorplan to clock trees; global routing with timing repair; detailed routing (`TOP_ROUTE_THREADS`, 14, and `TOP_ROUTE_ITERATIONS`, 10); setup, slew and hold repair on extracted parasitics by flavour swaps, with no router; fill, netlist, SPEF and GDS |
 | `make own-checks` | the own checks below, with a miss listed in `signoff/pending` counted as open |
 | `make own-checks-bad` | each own check on a bad input, which must fail |
 | `make scan-sim-channel scan-sim-top scan-sim-broken` | scan shift through every chain at 100 MHz; the last on a cut chain, which must fail |
@@ -165,32 +159,32 @@ the digit when it lumps the current the same way (`make top-ir-lumped`).
 ## Open items
 
 - `signoff/pending` lists every known miss with its figure and run.
-- The top's full sign-off run (T13) misses setup at SS by 16.7 ps on 12
-  endpoints (`pt_ready` into the point FIFO) and slew on 19 pins at SS, and
-  has one short and 9 router violations left, all in the central section's
-  column at x = 434 um over an M5 strap pair. The routing trace also finds
-  VSS's M2 rail on each partition's south edge over the partition's M2
-  obstruction (8 shorts, on T10 too). After the flavour-swap ECO (run T13E,
-  slack, electrical and clocks checks only) setup is +3.7 ps and 12 pins
-  are over the slew limit, their drivers already of the fastest flavour.
-  The rows beside each partition are now cut, which takes the rails off
-  its edges; no routed run has shown it yet.
+- The top's full sign-off run (T15H) is SIGNOFF OPEN on two pending rows:
+  the top's mutant draw (see Known weaknesses) and the command's `ir`
+  item, below.
+- Detailed routing of T15 left one M2 spacing fault at x = 434.2 um in the
+  central section's column over an M5 strap pair, between an entry gate's
+  root clock net, which carries a double-spacing rule, and a signal net.
+  The command's routing check holds such nets to the LEF's spacing and
+  passes; T13 had its short and 8 more violations at the same place.
+- The setup readings of one path differ between tools on T15: +13.7 ps in
+  the ECO stage and the flat own check, +30.4 ps in the final stage's
+  report and +19.3 ps in the sign-off command (`pt_ready` into the point
+  FIFO). The cause was not traced.
 - Global-route parasitics overstate the clock nets by 63 to 85 ps at SS
   (T13: partition pins 282 ps there, 211 to 227 ps extracted), so the
-  clock balance read at global route (central section 46 ps early) does
-  not hold; extracted, the central section is 3.8 ps after the stations'
-  mean. Data paths read about 4% fast there (T13's worst: 381.9 against
-  398.9 ps).
+  clock balance read at global route does not hold; extracted, the central
+  section is 5.6 ps after the stations' mean on T15 (T13: 3.8 ps).
 - An ECO that adds or moves cells stops in its router with DRT-1231 on
   `u_ring_node/capture[920]`'s scan-enable pin on T10's database, although
   no cell beside that flop changes; padding new cells crashes the
   legaliser, and working out every access point again does not help. The
-  ECO stage therefore only swaps flavours, which cannot mend the slew
-  misses whose drivers are already of the fastest flavour.
+  ECO stage therefore only swaps flavours: faster on setup paths and slew
+  drivers, slower on hold paths.
 - The sign-off command's `ir` item lumps each partition's current at the
   middle of its straps (see Own checks), and stays open with a `tool:`
-  reason. Run again with the command's version 1.6d on T13's database
-  (`signoff run --only power,ir`), it reads the same 3.76% and 3.81%.
+  reason. Run again with the command's version 1.6d on T13's and T15H's
+  databases, it reads the same 3.76% and 3.81%.
 - The partition's SRAM clock pins lie -12.0 to +6.3 ps from its flops' mean
   (run P8; P7: -13.2 to +6.7 ps), so one of the four is outside the plan's
   10 ps.
