@@ -127,10 +127,13 @@ foreach net [$block getNets] {
 # Utilization
 # ------------------------------------------------------------------------
 
-# At placement the cells still have to grow by 8 to 24% (tree, hold and
-# timing repair) on their way to the planned routed utilization. The
-# placed standard cell share must therefore lie between the routed share
-# shrunk by 24% and by 8%. Macros and taps do not grow.
+# The routed partition must reach the planned utilization and, to stay
+# routable, not pass 56%. Cells still grow by growth_low to growth_high
+# after placement, so the placed share must reach the planned one shrunk
+# by the most growth and stay below 56% shrunk by the least. The routed
+# share itself is judged by the own check channel_utilization. Macros
+# and taps do not grow.
+set routable_utilization 0.56
 set core_area  [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area  0.0
 set fixed_area 0.0
@@ -146,7 +149,7 @@ foreach inst [$block getInsts] {
 set fixed_share [expr {$fixed_area / $core_area}]
 set utilization [expr {($cell_area + $fixed_area) / $core_area}]
 set lowest      [expr {$fixed_share + ($planned_utilization - $fixed_share) / (1 + $growth_high)}]
-set highest     [expr {$fixed_share + ($planned_utilization - $fixed_share) / (1 + $growth_low)}]
+set highest     [expr {$fixed_share + ($routable_utilization - $fixed_share) / (1 + $growth_low)}]
 note [format "utilization %.1f%%, band %.1f%% to %.1f%%" [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]
 if {$utilization < $lowest || $utilization > $highest} {
     fail utilization [format "%.1f%% outside %.1f%% to %.1f%%" [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $highest}]]

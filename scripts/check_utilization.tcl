@@ -76,7 +76,7 @@ if {$check eq "channel_utilization"} {
     set core      [$block getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set used      [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
-    set percent   [format %.1f [expr {100.0 * $used / $core_area}]]
+    set percent   [format %.2f [expr {100.0 * $used / $core_area}]]
 
     set lines [list "Utilization of $database" ""]
     lappend lines [format "%-28s %8s %12s" "" cells "area (um2)"]
@@ -86,14 +86,14 @@ if {$check eq "channel_utilization"} {
     lappend lines [format "%-28s %8d %12.1f" "fill and decap, not counted" [dict get $counts spacers] [dict get $areas spacers]]
     lappend lines [format "%-28s %8s %12.1f" "core" "" $core_area]
     lappend lines "" "utilization $percent%"
-    lappend lines "The 54% target is taken as met within 52 to 56%, counting standard cells,"
-    lappend lines "taps and macros over the core area, with fill and decap cells left out."
+    lappend lines "The 54% target is met at 54.0% or more, counting standard cells, taps and"
+    lappend lines "macros over the core area, with fill and decap cells left out."
     puts [join $lines \n]
     set channel [open $report w]
     puts $channel [join $lines \n]
     close $channel
 
-    figure channel_utilization $percent within 52..56 "percent of the core area"
+    figure channel_utilization $percent >= 54 "percent of the core area"
 }
 
 # ------------------------------------------------------------------------

@@ -44,3 +44,14 @@ max    = 25600
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 560
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# The die at 54% utilization of the core (standard cells, taps and SRAMs
+# of the routed partition at the RTL freeze, 8,417 um2), with its 1.08 um
+# margin ring
+[[goal]]
+figure = "die_area_um2"
+max    = 16200

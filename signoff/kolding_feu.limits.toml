@@ -85,3 +85,13 @@ max    = 25600
 [[goal]]
 figure = "bench_pass_cycles"
 max    = 560
+
+# ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# The strip on partitions at 54% utilization, with channels, central
+# section and bands as at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 187500

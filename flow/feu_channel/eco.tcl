@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+source flow/feu_channel/sram_clock.tcl
 
 # Extracted, a few nets of the sine and cosine tables drove 20 pins past
 # the 320 ps slew limit that the routing estimates had kept them under

@@ -60,8 +60,8 @@ set row_count   [expr {$aspect_ratio * $rough_width / 0.27}]
 set tap_guess   [expr {$row_count * (2 + $rough_width / $tap_distance) * $tap_area}]
 set core_target [expr {($scan_area * (1 + $growth) + $tap_guess + $macro_area) / $target_utilization}]
 
-set core_width  [expr {round(sqrt($core_target / $aspect_ratio) / $width_grid) * $width_grid}]
-set core_height [expr {round($aspect_ratio * $core_width / $height_grid) * $height_grid}]
+set core_width  [expr {floor(sqrt($core_target / $aspect_ratio) / $width_grid) * $width_grid}]
+set core_height [expr {floor($aspect_ratio * $core_width / $height_grid) * $height_grid}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

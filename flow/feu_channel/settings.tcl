@@ -11,13 +11,13 @@ set func_sdc      constraints/feu_channel_func.sdc
 # Floorplan
 # ------------------------------------------------------------------------
 
-# Growth of the cell area from the scan netlist to routing. Run P6 grew
-# from 48.4% to 49.0% of a core sized for +16%, about +1.2%, and ended
-# below the 54% target; the range is now 0 to 8%, with the core sized for
-# +4%.
+# Growth of the cell area from the scan netlist to routing. Run P8 grew
+# by 1.1% (5,479.7 to 5,540.4 um2), so the core is sized for +1%, and its
+# sides are rounded down so that the routed partition does not fall below
+# the 54% target.
 set target_utilization  0.54
 set growth_low          0.00
-set growth_high         0.08
+set growth_high         0.02
 set aspect_ratio        2.0
 set core_margin         1.08
 set width_grid          0.432

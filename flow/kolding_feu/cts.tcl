@@ -183,8 +183,14 @@ foreach side {west east} sign {-1 1} {
 # fed from the entry. Every chain ends in a trim buffer whose size sets
 # the last few picoseconds, and drives only a short wire, so that the
 # trim stays independent of the placement.
-set pad_master   BUFx2_ASAP7_75t_L
-set trim_masters {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The chains are SLVT, whose delay changes least from SS to FF (1.74
+# times for five BUFx2, against 1.88 in LVT and 2.07 in RVT). The
+# partition's tree to its port flops changes by only 1.40 times (run P8),
+# since much of it is wire, so LVT chains left the north stations 25 to
+# 33 ps early at FF once tuned at SS (run T15H).
+set pad_master   BUFx2_ASAP7_75t_SL
+set trim_masters {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+                  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set chains [dict create]
 
 set south_y [expr {([$core yMin] + [[[[dict get $partitions 0] getInst] getBBox] yMin]) / 2}]
@@ -264,8 +270,9 @@ foreach name [dict keys $chains] {
         lappend station_nets clk_$name
     }
 }
-clock_tree_synthesis -root_buf BUFx8_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# SLVT, as the chains above them
+clock_tree_synthesis -root_buf BUFx8_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable -dont_use_dummy_load -clk_nets $station_nets
 set_propagated_clock [all_clocks]
 
@@ -275,34 +282,51 @@ set_propagated_clock [all_clocks]
 
 set groups [clock_groups]
 
-# Arrival minus target of every chain's sinks at SS, on legal placement,
-# since the buffers of a new chain stand on one spot until legalised.
-# Trunk buffers in the band between two fences stay free.
+# Arrival minus target of every chain's sinks at SS and FF, on legal
+# placement, since the buffers of a new chain stand on one spot until
+# legalised. Trunk buffers in the band between two fences stay free.
+if {![dict exists $port_latency ff,north] || ![dict exists $port_latency ff,south]} {
+    error "the partition's clock report gives no FF port-flop arrival"
+}
 proc chain_offsets {} {
     adopt_new_cells clock_*
     detailed_placement
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set targets [clock_targets $::groups $::port_latency ss]
     set offsets [dict create]
-    dict for {name chain} $::chains {
-        dict set offsets $name [expr {[lindex [group_arrival [dict get $::groups $name] ss] 0] - [dict get $targets $name]}]
+    foreach corner {ss ff} {
+        set targets [clock_targets $::groups $::port_latency $corner]
+        dict for {name chain} $::chains {
+            dict lappend offsets $name \
+                [expr {[lindex [group_arrival [dict get $::groups $name] $corner] 0] - [dict get $targets $name]}]
+        }
     }
     return $offsets
+}
+
+# No cell delay tracks the partition's tree, so each chain is tuned for
+# the middle of its SS and FF offsets, which halves the larger one
+proc chain_middle {offsets name} {
+    return [expr {[tcl::mathop::+ {*}[dict get $offsets $name]] / 2.0}]
+}
+
+proc chain_cost {offsets name} {
+    lassign [dict get $offsets $name] slow fast
+    return [expr {max(abs($slow), abs($fast))}]
 }
 
 # Whole buffers first, from the delay per buffer that the last change
 # showed
 set step [dict create]
 dict for {name chain} $chains {
-    dict set step $name 15.0
+    dict set step $name 12.0
 }
 set offsets [chain_offsets]
 for {set round 0} {$round < 4} {incr round} {
     set moved [dict create]
     dict for {name chain} $chains {
         set count [lindex $chain 4]
-        set delta [expr {max(int(round(-[dict get $offsets $name] / [dict get $step $name])), 1 - $count)}]
+        set delta [expr {max(int(round(-[chain_middle $offsets $name] / [dict get $step $name])), 1 - $count)}]
         if {$delta != 0} {
             dict set chains $name [lreplace $chain 4 4 [expr {$count + $delta}]]
             build_chain $name
@@ -314,7 +338,7 @@ for {set round 0} {$round < 4} {incr round} {
     set previous $offsets
     set offsets  [chain_offsets]
     dict for {name delta} $moved {
-        set gained [expr {([dict get $offsets $name] - [dict get $previous $name]) / $delta}]
+        set gained [expr {([chain_middle $offsets $name] - [chain_middle $previous $name]) / $delta}]
         if {$gained > 2.0} {
             dict set step $name $gained
         }
@@ -338,17 +362,19 @@ foreach delta {-1 0 1} {
 }
 dict for {name chain} $chains {
     set best {}
-    set best_offset Inf
+    set best_cost Inf
     foreach trial $trials {
         lassign $trial tried offsets
-        if {abs([dict get $offsets $name]) < abs($best_offset)} {
-            set best_offset [dict get $offsets $name]
+        if {[chain_cost $offsets $name] < $best_cost} {
+            set best_cost [chain_cost $offsets $name]
+            set best_offsets [dict get $offsets $name]
             set best [dict get $tried $name]
         }
     }
     dict set chains $name $best
     build_chain $name
-    puts [format "Chain %-9s %2d buffers, last %-20s offset %+6.1f ps" $name [lindex $best 4] [lindex $best 5] $best_offset]
+    puts [format "Chain %-9s %2d buffers, last %-20s offset %+6.1f ps at SS, %+6.1f ps at FF" $name \
+        [lindex $best 4] [lindex $best 5] {*}$best_offsets]
 }
 
 # ------------------------------------------------------------------------
