@@ -284,7 +284,9 @@ set groups [clock_groups]
 
 # Arrival minus target of every chain's sinks at SS and FF, on legal
 # placement, since the buffers of a new chain stand on one spot until
-# legalised. Trunk buffers in the band between two fences stay free.
+# legalised. The central section's target is the stations' mean arrival,
+# as the clock plan gives it. Trunk buffers in the band between two fences
+# stay free.
 if {![dict exists $port_latency ff,north] || ![dict exists $port_latency ff,south]} {
     error "the partition's clock report gives no FF port-flop arrival"
 }
@@ -296,10 +298,15 @@ proc chain_offsets {} {
     set offsets [dict create]
     foreach corner {ss ff} {
         set targets [clock_targets $::groups $::port_latency $corner]
+        set station_sum 0.0
         dict for {name chain} $::chains {
-            dict lappend offsets $name \
-                [expr {[lindex [group_arrival [dict get $::groups $name] $corner] 0] - [dict get $targets $name]}]
+            if {$name eq "central"} continue
+            set mean [lindex [group_arrival [dict get $::groups $name] $corner] 0]
+            set station_sum [expr {$station_sum + $mean}]
+            dict lappend offsets $name [expr {$mean - [dict get $targets $name]}]
         }
+        dict lappend offsets central \
+            [expr {[lindex [group_arrival [dict get $::groups central] $corner] 0] - $station_sum / 16}]
     }
     return $offsets
 }
