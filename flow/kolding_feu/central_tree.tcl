@@ -33,44 +33,6 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 puts "Taken off clk: $taken pins"
 
 # ------------------------------------------------------------------------
-# Strap columns
-# ------------------------------------------------------------------------
-
-# The router's last violations of runs T10 to T15 lay in the central
-# section's column over one M5 strap pair, where the stack of vias from
-# the rails to the straps leaves M2 to M4 little room and where the roots
-# of the entry clocks, with their double-spacing rule, and the hold
-# buffers beside them stood. Cells are kept 0.15 um clear of every M5
-# strap in the section from here on. The global placer has run by now,
-# since it counts such blockages against the fences (GPL-0304).
-set central_box {}
-foreach region [$block getRegions] {
-    if {[$region getName] eq "central"} {
-        set central_box [lindex [$region getBoundaries] 0]
-    }
-}
-if {$central_box eq ""} {
-    error "no region named central"
-}
-set clearance [ord::microns_to_dbu 0.15]
-set strap_count 0
-foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
-            if {[$box xMax] < [$central_box xMin] || [$box xMin] > [$central_box xMax]} continue
-            odb::dbBlockage_create $block [expr {[$box xMin] - $clearance}] [$central_box yMin] \
-                [expr {[$box xMax] + $clearance}] [$central_box yMax]
-            incr strap_count
-        }
-    }
-}
-if {$strap_count == 0} {
-    error "no M5 strap found over the central section"
-}
-puts "Central section: cells kept off $strap_count M5 straps"
-
-# ------------------------------------------------------------------------
 # Entry clock gates
 # ------------------------------------------------------------------------
 
