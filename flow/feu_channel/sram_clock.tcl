@@ -48,10 +48,10 @@ foreach inst [$block getInsts] {
         error "[$inst getName] is not clocked by an SRAM clock buffer"
     }
     set buffer [$buffer getInst]
-    set before [[$buffer getMaster] getName]
+    set old_master [[$buffer getMaster] getName]
     set offsets_before [lmap corner {ss ff} {expr {[sram_pin_arrival $pin $corner] - [dict get $means $corner]}}]
 
-    set best       $before
+    set best       $old_master
     set best_score Inf
     foreach name $sram_clock_masters {
         $buffer swapMaster [[ord::get_db] findMaster $name]
@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
     $buffer swapMaster [[ord::get_db] findMaster $best]
     sta::worst_slack_cmd max
     set offsets_after [lmap corner {ss ff} {expr {[sram_pin_arrival $pin $corner] - [dict get $means $corner]}}]
-    puts $report [format "%-20s %-22s %-22s %+9.1f %+9.1f %+9.1f %+9.1f" [$inst getName] $before $best \
+    puts $report [format "%-20s %-22s %-22s %+9.1f %+9.1f %+9.1f %+9.1f" [$inst getName] $old_master $best \
         {*}$offsets_before {*}$offsets_after]
 }
 close $report
