@@ -21,11 +21,17 @@ proc stage_db {stage} {
 
 # Setup is repaired at SS and hold at both corners in one session. The
 # partition's fast view is written from the same database as its slow one.
+# A session that only reports timing sets session_corners to one corner
+# before it sources this file.
+if {![info exists session_corners]} {
+    set session_corners {ss ff}
+}
 source $platform_dir/liberty_suppressions.tcl
-define_corners ss ff
+define_corners {*}$session_corners
 
 set lib_dir $platform_dir/lib/NLDM
 foreach {corner tag partition_lib} [list ss SS $::env(CHANNEL_LIB) ff FF $::env(CHANNEL_LIB_FF)] {
+    if {$corner ni $session_corners} continue
     foreach flavour {LVT RVT SLVT} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
