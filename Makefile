@@ -16,9 +16,8 @@ all: top
 include flow/feu_channel.mk
 include flow/kolding_feu.mk
 include flow/ci.mk
--include flow/gate_sim.mk
--include flow/coverage.mk
--include flow/checks.mk
+include flow/gate_sim.mk
+include flow/checks.mk
 include flow/signoff.mk
 
 # ------------------------------------------------------------------------

@@ -1,0 +1,120 @@
+======================
+Kolding-FEU build flow
+======================
+
+1  Targets
+==========
+
+Both levels are built by make from committed files. The partition is built
+first, since the top is placed and timed on the partition's LEF abstract,
+its Liberty views and its clock report. Every stage writes its own database
+under ``build/``, and a stage runs again only when its inputs change. The
+targets are listed below.
+
+==========================================  ===============================================================================
+Target                                      Result
+==========================================  ===============================================================================
+``make signoff``                            both levels from a clean checkout to GDS, the full sign-off run of each (the
+                                            partition's beside the top's flow), then ``make own-checks``
+``make views``                              hand-off views of both levels and the clock arrival report in ``build/views/``
+``make channel-final``                      partition from synthesis through floorplan, scan, placement, clock tree,
+                                            routing, ECO, fill, extraction and GDS in ``build/feu_channel/``
+``make channel-views``                      partition LEF abstract and Liberty at SS, TT and FF, one corner to a session
+``make top-cts``                            top on the partition's views in ``build/kolding_feu/``, floorplan to clock trees
+``make top-global-route``                   global routing with timing repair
+``make top-route``                          detailed routing (``TOP_ROUTE_THREADS``, 14, and ``TOP_ROUTE_ITERATIONS``, 10)
+``make top-eco``                            setup, slew and hold repair on extracted parasitics by flavour swaps
+``make top-final``                          fill, netlist, SPEF, GDS and the timing reports of both modes
+``make own-checks``                         the own checks of section 3, a miss listed in ``signoff/pending`` counted as open
+``make own-checks-bad``                     each own check on a bad input, which must fail
+``make scan-sim-channel scan-sim-top``      scan shift through every chain at 100 MHz
+``make scan-sim-broken``                    scan shift on a cut chain, which must fail
+``make four-state four-state-broken``       four-state RTL simulation in Icarus, and the same without a reset, which must fail
+``make channel-check``                      floorplan and scan targets of the placed partition
+``make channel-check-flipped``              the same on a mirrored SRAM, which must fail
+``make channel-pictures top-pictures``      layout pictures
+``make cases``, ``make model``              test cases and review figures of the reference model
+``make ci``                                 the checks of every landing (section 4)
+==========================================  ===============================================================================
+
+The build folders can be moved by ``CHANNEL_BUILD`` and ``TOP_BUILD``, and
+the top can be built on another partition run by ``CHANNEL_LEF``,
+``CHANNEL_LIB``, ``CHANNEL_LIB_FF``, ``CHANNEL_ARRIVAL`` and ``CHANNEL_GDS``.
+The sign-off configurations take another build folder by ``-D build=FOLDER``
+(and, at the top, ``-D channel=FOLDER``).
+
+2  Threads and wall time
+========================
+
+Every stage runs at a fixed thread count, so a run repeats exactly: 8 for
+the partition's stages, 4 for the top's stages up to global routing and for
+its ECO and final stages, and ``TOP_ROUTE_THREADS`` for the top's detailed
+routing. On this machine (15 cores), the partition takes about an hour to its
+views and the top about four and a half hours to its GDS, most of it in
+detailed routing (runs P8, T15).
+
+3  Own checks
+=============
+
+These scripts measure what the sign-off command does not. Each prints
+``CHECK key PASS|FAIL figure limit``, fails when it cannot run, and was seen
+failing on a bad input (run records ``own_checks`` and ``gate_sim``). They
+are listed below.
+
+===================================================  ===================================  ================================================================
+Key                                                  Script                               Measures
+===================================================  ===================================  ================================================================
+``flat_setup``, ``flat_hold``                        ``scripts/flat_timing.tcl``          both levels flat in OpenSTA with extracted parasitics, setup at
+                                                                                          SS, hold at SS and FF, both modes
+``flat_clock_insertion``, ``flat_clock_skew``        ``scripts/flat_clock.tcl``           clk insertion and skew over every core flop and SRAM clock pin
+                                                                                          at SS and FF, and the arrival at every partition and SRAM clock
+                                                                                          pin
+``channel_utilization``                              ``scripts/check_utilization.tcl``    routed partition utilization, 54% or more
+``channel_width``                                    ``scripts/check_utilization.tcl``    channels between partitions, at most 12 um
+``hold_buffer_area_*``, ``vt_mix_*``                 ``scripts/hold_vt.tcl``              hold-buffer area (under 10% of the cell area) and SLVT share (at
+                                                                                          most 35%) of each level
+``scan_shift_*``                                     ``tb/scan_shift_tb.sv``              every chain of both levels, gate level, 100 MHz
+``four_state``                                       ``tb/four_state_tb.v``               no unknown control output after reset, Icarus
+``top_ir_drop``                                      ``scripts/top_ir.tcl``               static IR drop of the top's grid (2%) with each partition's
+                                                                                          current spread along its M5 straps
+===================================================  ===================================  ================================================================
+
+The sign-off command's ``ir`` item cannot judge the top. It joins each
+partition to the grid at the middle of each of its 21 full-height M5 supply
+straps, so the partition's whole current enters at 21 points on one row, and
+that node sets the figure. The item stays open in ``signoff/pending`` with a
+reason that begins with ``tool:``, and ``top_ir_drop`` stands in for it. With
+the current lumped as the command lumps it (``make top-ir-lumped``), the check
+reproduces the command's figure to the digit (run T10).
+
+4  Continuous integration
+=========================
+
+``.ci/run`` installs the Debian packages that it needs and calls ``make ci``.
+It runs, at both levels, ``signoff run --only lock,design,bench,coverage`` and
+the mutant check, the partition's flow through global placement with its
+constraint, macro, supply, floorplan and scan checks, and ``signoff run
+--early`` on the placed partition and on the synthesized top. The steps run in
+three lanes side by side, and the target prints ``N passed, N failed``.
+
+5  Repository
+=============
+
+The folders hold the following.
+
+================  ===========================================================================
+Folder            Contents
+================  ===========================================================================
+``rtl/``          Verilog of both levels, one module per file; ``feu_params.vh`` holds
+                  ``MIXER_WIDTH``
+``tb/``           self-checking top-level testbench, scan shift and four-state benches
+``model/``        bit-accurate reference model, case generator, review figures
+``tests/cases/``  generated stimulus and expected records
+``constraints/``  SDC by level and mode (``func``, ``shift``)
+``flow/``         ORFS synthesis settings and the OpenROAD stages of each level
+``scripts/``      own checks and generators
+``signoff/``      sign-off configurations, locked limits and the list of open items
+``doc/``          specification, interface, integration notes, verification, design review,
+                  this flow
+``runs/``         run table, run records and layout pictures
+================  ===========================================================================
