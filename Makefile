@@ -19,6 +19,7 @@ include flow/ci.mk
 include flow/gate_sim.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------
 # Reference model

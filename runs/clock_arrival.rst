@@ -1,0 +1,92 @@
+Clock arrival report: runs T15H and P8
+======================================
+
+The clock arrival report is handed over with the views. ``make views``
+writes it as ``clock_arrival.rpt`` in the views folder. It gives the arrival
+of ``clk`` at the clock pin of each of the eight partitions and of each of
+the 32 SRAMs at SS and FF, flat across both levels with extracted
+parasitics, propagated and without derates, and beside each SRAM pin the
+arrival that the partition's own extraction gives. The flat figures come
+from the sessions of the own check ``flat_clock`` (``scripts/flat_clock.tcl``)
+on the routed top of run T15H with the eight copies of partition run P8.
+The partition's own figures come from P8's clock report
+(``flow/feu_channel/clock_report.tcl``), which counts from the partition's
+``clk`` pin without a driving cell. The report below was made with::
+
+   make views VIEWS_DIR=build/views_work/views TOP_BUILD=build/kolding_feu_t15h \
+        CHANNEL_BUILD=build/feu_channel TOP_RUN=T15H CHANNEL_RUN=P8
+
+Insertion and skew
+------------------
+
+Insertion delay and skew are taken over every core sink of ``clk``, which
+are 32,403 register clock pins of both levels, 32 of them SRAM clock pins.
+The limits are the specification's.
+
+======  =========  ===============  ==========  =========  ===================================================
+Corner  Insertion  Limit            Earliest    Skew       Latest sink
+======  =========  ===============  ==========  =========  ===================================================
+SS      435.3 ps   600 ps, 100 ps   354.0 ps    81.3 ps    ``u_point_fifo/gen_entry[21].entry_data[18]$_DFF_P_``
+FF      294.1 ps   600 ps, 100 ps   221.6 ps    72.6 ps    ``u_channel_5/u_sequencer/results[63]$_DFFE_PP_``
+======  =========  ===============  ==========  =========  ===================================================
+
+Partition pins
+--------------
+
+The partition pin is read at the first cell input behind it, the
+partition's root buffer, as the flat script reads it. This is 7.8 ps after
+the pin itself at SS, where the top's final stage of T15H gives 205.9 to
+225.7 ps. The eight pins spread over 19.8 ps at SS and 16.6 ps at FF
+against the plan's 20 ps.
+
+===============  ========  ==========  ========  ==========
+Pin              SS (ps)   SS offset   FF (ps)   FF offset
+===============  ========  ==========  ========  ==========
+u_channel_0/clk  213.7     -9.9        145.0     -8.3
+u_channel_1/clk  213.7     -9.9        144.9     -8.4
+u_channel_2/clk  222.4     -1.2        152.3     -1.0
+u_channel_3/clk  221.9     -1.8        151.9     -1.5
+u_channel_4/clk  232.6     +9.0        160.7     +7.4
+u_channel_5/clk  233.5     +9.9        161.5     +8.2
+u_channel_6/clk  226.4     +2.8        155.8     +2.5
+u_channel_7/clk  224.8     +1.1        154.3     +1.0
+===============  ========  ==========  ========  ==========
+
+SRAM clock pins
+---------------
+
+Every copy has the same tree, so each bank's pin sits at the same place in
+all eight partitions, within 0.3 ps. The table gives each bank's range over
+the eight copies: its offset from the partition's flop mean, flat, and its
+arrival from the partition's ``clk`` pin, flat and in the partition's own
+extraction.
+
+====  ============  ============  ===============  =======  ===============  =======
+Bank  Offset SS     Offset FF     SS flat (ps)     SS own   FF flat (ps)     FF own
+====  ============  ============  ===============  =======  ===============  =======
+0     +6.6          +7.4          182.0 to 182.2   180.5    122.6 to 122.8   124.6
+1     -4.4          -2.8          171.8 to 172.0   169.5    112.9 to 113.1   114.4
+2     -4.0 to -3.9  -0.4          171.3 to 171.5   169.9    114.7 to 114.9   116.8
+3     -11.7 to      -7.1          163.9 to 164.2   162.2    108.3 to 108.5   110.1
+      -11.6
+====  ============  ============  ===============  =======  ===============  =======
+
+Flat and own arrivals agree within 2.5 ps: flat is 1.4 to 2.5 ps later at
+SS and 1.3 to 2.1 ps earlier at FF, which is what the top's leaf driver and
+wire at the partition pin change. Bank 3 lies 11.7 ps before the flop mean
+at SS, outside the plan's 10 ps, as the partition's own report of P8
+already showed (-12.0 ps). Some lines of the report::
+
+   pin                                         SS    offset        FF    offset
+   u_channel_5/clk                          233.5      +9.9     161.5      +8.2
+   u_channel_5/u_bank_0/u_macro/clk         415.6      +6.6     284.2      +7.4
+   u_channel_5/u_bank_3/u_macro/clk         397.6     -11.6     269.9      -7.1
+
+   pin                                   SS flat   SS own  SS diff  FF flat   FF own  FF diff
+   u_channel_5/u_bank_3/u_macro/clk        164.1    162.2     +1.9    108.4    110.1     -1.7
+
+Not covered: the TT corner, arrivals with the 5% derates, and the ring
+clock, which the report gives only as a summary (1,225 sinks, skew 51.6 ps
+at SS and 33.7 ps at FF). The budget lines that ``flat_clock.tcl`` prints
+still carry an earlier plan's ranges (trunk 180 to 200 ps, sinks 360 to
+430 ps).
