@@ -107,9 +107,12 @@ Runs marked planned belong to the physical design and have not been made yet.
 | L1   | low    | scan_en held constant in both      | scan_en is timed as an input in    | sign-off timing in   |
 |      |        | modes is never timed.              | shift.                             | mode shift (planned) |
 +------+--------+------------------------------------+------------------------------------+----------------------+
-| L2   | low    | A ring write could change the      | The partition latches its          | +test=ring (write    |
-|      |        | configuration in the middle of a   | configuration at pair start.       | during a pair)       |
-|      |        | pair.                              |                                    |                      |
+| L2   | low    | A ring write could change the      | The partition latches THRESHOLD    | not covered (no run  |
+|      |        | configuration in the middle of a   | and MAX_PASSES at pair start, and  | writes the           |
+|      |        | pair.                              | the solver latches DOPPLER_LIMIT   | configuration while  |
+|      |        |                                    | and the scales when it takes the   | a pair is processed  |
+|      |        |                                    | pair (specification, section 4.3). | or waits in the      |
+|      |        |                                    |                                    | solver)              |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | L3   | low    | A status snapshot interrupted by a | The interrupted snapshot is        | +test=resets         |
 |      |        | reset can mix bits of two states.  | discarded and flagged in           |                      |

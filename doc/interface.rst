@@ -33,7 +33,7 @@ Port                Width  Dir  Clock          Edge                             
 ``ring_out_write``  1      out  ring_clk       east end                         forwarded write flag
 ``ring_out_addr``   16     out  ring_clk       east end                         forwarded address
 ``ring_out_data``   32     out  ring_clk       east end                         forwarded or read data
-``scan_en``         1      in                  north center                     scan shift enable, test enable of every clock gate
+``scan_en``         1      in   clk            north center                     scan shift enable, test enable of every clock gate
 ``scan_in``         35     in   clk, ring_clk  north                            chain inputs
 ``scan_out``        35     out  clk, ring_clk  north                            chain outputs
 ==================  =====  ===  =============  ===============================  ==================================================
@@ -48,6 +48,10 @@ Chains                   Domain                Pins
 32, 33                   top, ``clk``          north center
 34                       top, ``ring_clk``     north center
 =======================  ====================  ============================
+
+``scan_en`` is 0 in ``func``. In ``shift`` it is 1, every flop outside the two
+reset synchronizers shifts from its chain input, and ``scan_in`` and
+``scan_out`` carry the chains.
 
 2  Partition ports
 ==================
@@ -84,6 +88,11 @@ Port                 Width  Dir  Edge           Function
 ``scan_in``          4      in   north          chain inputs
 ``scan_out``         4      out  north          chain outputs, tied low in the RTL
 ===================  =====  ===  =============  ==================================
+
+``rst_n`` is taken by its port flop, and every other register of the partition
+follows that flop. When ``rst_n`` is sampled low at edges a to b, the
+partition's registers are reset at edges a+1 to b+1, and its input ports take
+their first transfer at edge b+2. The partition has no other reset.
 
 3  Formats
 ==========
@@ -167,10 +176,12 @@ and an up segment followed by a down segment is a chirp pair of 25,600 cycles.
 A change of ``smp_up`` inside a segment ends that segment as an error.
 
 A seed word is transferred at each edge at which ``seed_valid`` is 1, in any
-cycle. The seeds of a segment are presented after its last sample and at most
-12,800 cycles later. Ownership, windows and counting of seeds are specified in
-the Kolding-FEU specification, section 4.2, and the first edge at which both
-streams are taken after a reset in section 2.3.
+cycle, and only the partition of its beam field sees it. The seeds of a segment
+are presented after its last sample and at most 12,800 cycles later. Below, e0
+is the edge at which a segment's last sample is presented at the top. Ownership,
+windows and counting of seeds are specified in the Kolding-FEU specification,
+section 4.2, the path of both streams to the partitions in section 3, and the
+first edge at which both streams are taken after a reset in section 2.3.
 
 5  Result port and credits
 ==========================
@@ -178,11 +189,12 @@ streams are taken after a reset in section 2.3.
 The partition presents a result by setting ``res_valid`` for one cycle with
 ``res_data``. The top takes every result presented and needs no ready. The
 partition presents a result only while it holds a credit, and it holds six
-after reset. The top returns one credit by a one-cycle pulse on ``res_credit``
-for each result that it frees, at most one pulse per cycle. A pair's results
-come in the order up slots ascending, then down slots ascending, with last set
-on the final one, and the results of one pair are never interleaved with those
-of another.
+after reset. It sends the results of a pair at consecutive edges while its
+credits last. The top returns one credit by a one-cycle pulse on
+``res_credit`` for each result that it frees, at most one pulse per cycle. A
+pair's results come in the order up slots ascending, then down slots
+ascending, with last set on the final one, and the results of one pair are
+never interleaved with those of another.
 
 6  Point stream
 ===============
@@ -191,7 +203,9 @@ A record leaves at an edge at which ``pt_valid`` and ``pt_ready`` are both 1.
 Records leave in the order in which the solver wrote them. While ``pt_valid``
 is 1 and ``pt_ready`` is 0, ``pt_data`` is stable and ``pt_valid`` stays 1,
 except at a core reset. ``pt_ready`` may change in any cycle and is not needed
-before ``pt_valid`` rises.
+before ``pt_valid`` rises. ``pt_valid`` can be low for one cycle between two
+records while more records wait (section 10.5), so a low ``pt_valid`` does not
+show an empty FIFO.
 
 7  Register ring
 ================
@@ -254,7 +268,8 @@ Offset      Name            Access        Reset       Bits
 7.3  Control and status bits
 ----------------------------
 
-The single-bit fields of CONTROL and STATUS are as follows.
+The single-bit fields of CONTROL and STATUS are as follows. Only bit 0 of a
+CONTROL write is used.
 
 ========  ===  ===================================================================================
 Register  Bit  Meaning
@@ -273,7 +288,8 @@ set by a four-phase handshake, and the core holds a copy of the set. The ring
 side keeps a pending flag, the request ``req`` and a transfer register ``hold``.
 It sees the core's acknowledge as ``ack_s`` and the core reset as the flag
 ``c``, both through ``feu_sync`` on ``ring_clk``. The core sees ``req`` as
-``req_s`` through ``feu_sync`` on ``clk``.
+``req_s`` through ``feu_sync`` on ``clk``. The synchronizers have no reset, so
+``ack_s``, ``req_s`` and ``c`` always follow their source.
 
 The ring side works as follows:
 
@@ -283,7 +299,8 @@ The ring side works as follows:
   the five registers, ``req`` rises and pending clears.
 - When ``ack_s`` is 1, ``req`` falls. The load is finished when ``ack_s`` has
   returned to 0.
-- When ``c`` is 1, ``req`` falls and pending is set.
+- When ``c`` is 1 or the ring logic is in reset, ``req`` falls and pending is
+  set.
 
 The core side works as follows:
 
@@ -294,154 +311,333 @@ The core side works as follows:
 
 STATUS[1] reads 1 while pending, ``req`` or ``ack_s`` is 1. The core copy
 reaches the partitions as ``cfg_threshold`` and ``cfg_max_passes`` through the
-north stations, and the solver uses ``DOPPLER_LIMIT``, ``RANGE_SCALE`` and
-``VELOCITY_SCALE`` directly.
+north stations, two ``clk`` edges after it changes, and the solver uses
+DOPPLER_LIMIT, RANGE_SCALE and VELOCITY_SCALE from the copy directly.
 
 9  Status snapshot handshake
 ============================
 
 The status registers cross into the ring domain by a four-phase snapshot. The
-ring side keeps ``busy``, the request ``sreq``, the shadow, SNAP_COUNT and the
-discard bit STATUS[2], and sees the acknowledge as ``sack_s`` through
-``feu_sync``. The core sees ``sreq`` as ``sreq_s``.
+ring side keeps ``busy``, which is also the request ``sreq``, the shadow,
+SNAP_COUNT and the discard bit STATUS[2], and sees the acknowledge as
+``sack_s`` through ``feu_sync``. The core sees ``sreq`` as ``sreq_s``.
 
 The ring side works as follows:
 
 - A write of 1 to CONTROL[0] is taken when ``busy`` and ``sack_s`` are both 0,
-  which STATUS[0] shows. Then ``busy`` and ``sreq`` rise and STATUS[2] clears.
-  Otherwise the write is ignored.
-- When ``sack_s`` is 1, ``busy`` is 1 and ``c`` is 0, the shadow takes the
-  capture register, SNAP_COUNT increments, and ``sreq`` and ``busy`` fall.
-- When ``c`` is 1 while ``busy`` is 1, ``sreq`` and ``busy`` fall, STATUS[2] is
-  set and the shadow keeps its values.
-- A ring reset clears the shadow, SNAP_COUNT, ``busy``, ``sreq`` and STATUS[2].
+  which STATUS[0] shows. Then ``busy`` rises and STATUS[2] clears. Otherwise
+  the write is ignored.
+- When ``busy`` and ``c`` are 1, ``busy`` falls, STATUS[2] is set and the
+  shadow keeps its values.
+- Otherwise, when ``sack_s`` and ``busy`` are 1, the shadow takes the capture
+  register, SNAP_COUNT increments and ``busy`` falls.
+- A ring reset clears SNAP_COUNT, ``busy`` and STATUS[2], and the snapshot
+  registers read 0 until the next snapshot completes.
 
 The core side works as follows:
 
-- When ``sreq_s`` is 1 and ``sack`` is 0, the capture register takes every
-  status input at one edge and ``sack`` rises. The inputs are the eight
-  partitions' ``sts_*`` after their south stations, RECORDS and UNMATCHED.
+- When ``sreq_s`` is 1, ``sack`` is 0 and the core is not in reset, the capture
+  register takes every status input at one edge and ``sack`` rises. The inputs
+  are the eight partitions' ``sts_*`` after their south stations, RECORDS and
+  UNMATCHED.
 - When ``sreq_s`` is 0, ``sack`` falls.
 - A core reset clears ``sack``. The capture register has no reset.
 
 10  Requests that meet
 ======================
 
-The table below gives the outcome wherever two requests can meet on one
-register or resource, or states that their order is free.
+The tables below give the outcome wherever two requests can meet on one
+register or resource, or state that their order is free. The Test column names
+the testbench run (``+test=NAME``) or the model case of ``tests/cases`` that
+exercises the case. The cases ``workload``, ``reset_core`` and ``pairing`` run
+in ``+test=workload``, ``+test=reset_core`` and ``+test=solver``, and
+``r3_window`` and ``r6_errors`` in ``+test=errors``. A case marked untested is
+not aimed at by any run, or not at the edge named.
 
-+-----------------------------+--------------------------------------------------------------------+
-| Requests that meet          | Outcome                                                            |
-+=============================+====================================================================+
-| Ring write to 0x10 to 0x14  | The write sets pending, so a second load follows. The core never   |
-| while a load is in progress | sees part of a set, and the write is in the core copy after the    |
-|                             | load that starts after it.                                         |
-+-----------------------------+--------------------------------------------------------------------+
-| Ring write to 0x10 to 0x14  | The load carries the values before that edge. The write keeps      |
-| at the ring edge at which a | pending set, and the next load carries it.                         |
-| load starts                 |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| Ring read of a register at  | The read returns the value before the edge. This holds for the     |
-| the edge at which the       | snapshot registers at the edge at which the shadow loads, and for  |
-| register changes            | STATUS and SNAP_COUNT.                                             |
-+-----------------------------+--------------------------------------------------------------------+
-| Write to a read-only        | Nothing changes. The word is forwarded unchanged.                  |
-| register (ID, STATUS,       |                                                                    |
-| SNAP_COUNT, snapshot        |                                                                    |
-| registers) or to an         |                                                                    |
-| unmapped offset             |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| CONTROL[0] = 1 while        | The request is ignored and not queued. SNAP_COUNT increments once  |
-| STATUS[0] is 1              | for the snapshot in progress. The shadow loads before STATUS[0]    |
-|                             | falls, and a request made after STATUS[0] reads 0 is always taken. |
-+-----------------------------+--------------------------------------------------------------------+
-| CONTROL[0] = 1 while the    | The snapshot starts and is discarded when the core-reset flag is   |
-| core is in reset            | seen, with STATUS[2] set.                                          |
-+-----------------------------+--------------------------------------------------------------------+
-| Shadow load and core-reset  | The snapshot is discarded.                                         |
-| flag at the same ring edge  |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| Configuration load landing  | The pair uses the values from before that edge. The next pair uses |
-| at the edge at which a pair | the new set.                                                       |
-| starts, or at which the     |                                                                    |
-| solver takes a pair         |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| Seed at the last edge of    | The seed belongs to that segment. A seed at e0+12,801 is discarded |
-| its segment's window (port  | and counted in sts_seed_misses, and a half that closed short       |
-| edge e0+12,800)             | counts once more.                                                  |
-+-----------------------------+--------------------------------------------------------------------+
-| Seed that completes the     | The seed is stored and the half closes at that edge. The further   |
-| declared count, and a       | word is surplus, discarded and counted.                            |
-| further word of the same    |                                                                    |
-| segment                     |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| Seed in the same cycle as   | The seed belongs to the older segment, whose window is still open. |
-| the end of a new complete   | If both share a slot's set, the older one has been discarded, the  |
-| segment of its kind         | new segment's clear takes precedence and the seed is dropped       |
-|                             | without a count.                                                   |
-+-----------------------------+--------------------------------------------------------------------+
-| Seed while a segment of its | The seed goes to the last complete segment of its kind while that  |
-| kind ends in error          | window is open, and is counted as a miss otherwise.                |
-+-----------------------------+--------------------------------------------------------------------+
-| res_credit pulse at the     | The credit is counted. The drop depends only on the send half      |
-| edge at which a pair is     | holding results, not on the credit count.                          |
-| dropped                     |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| res_credit pulse at the     | The credit count is unchanged.                                     |
-| edge of a send              |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| Pair ends at the edge at    | The order is free. The new pair is either sent whole or dropped    |
-| which the older pair's last | whole and counted.                                                 |
-| result is sent              |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
-| pt_ready falls at the edge  | No record leaves at that edge. The solver holds its next record    |
-| at which the FIFO becomes   | until a place is free, and no record is lost or reordered. The     |
-| full                        | edge at which the solver resumes is free.                          |
-+-----------------------------+--------------------------------------------------------------------+
-| pt_ready high at the edge   | The order is free. The FIFO takes the record at that edge or at a  |
-| at which a full FIFO        | later one, and records stay in order.                              |
-| receives a record           |                                                                    |
-+-----------------------------+--------------------------------------------------------------------+
+10.1  Ring registers and configuration
+--------------------------------------
 
-11  Resets during a transfer
-============================
+The configuration registers and their load meet ring accesses and the start of
+a pair as follows.
 
-A reset of one domain can arrive in the middle of every transfer. The outcome
-of each is given below, and the edges at which each reset takes effect and ends
-are given in the Kolding-FEU specification, sections 2.3 and 2.4.
++------------------------------+----------------------------------------------------------+----------------------------+
+| Requests that meet           | Outcome                                                  | Test                       |
++==============================+==========================================================+============================+
+| Ring write to 0x10 to 0x14   | The register takes the value at once, and a read one     | ``+test=ring`` (write      |
+| while a load is in progress  | ring cycle later returns it. The write sets pending, so  | during a load, seen        |
+| (``req`` or ``ack_s`` is 1)  | a second load starts once ``ack_s`` has returned to 0,   | through STATUS only)       |
+|                              | and STATUS[1] stays 1 until that load ends. The running  |                            |
+|                              | load carries the set that ``hold`` took at its start, so |                            |
+|                              | the core copy never holds part of a set.                 |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Ring write to 0x10 to 0x14   | ``hold`` takes the values from before that edge. Pending | untested (can occur among  |
+| at the ring edge at which a  | stays set, and the next load carries the write.          | the writes of              |
+| load starts                  |                                                          | ``+test=ring``)            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Ring read of a register at   | The read returns the value from before that edge. This   | untested at that edge      |
+| the ring edge at which it    | holds for STATUS, for SNAP_COUNT and for the snapshot    | (``+test=ring`` and        |
+| changes                      | registers at the edge at which the shadow loads.         | ``+test=resets`` poll      |
+|                              |                                                          | STATUS)                    |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Write to a read-only         | Nothing changes. The word is forwarded unchanged.        | ``+test=ring``             |
+| register (ID, STATUS,        |                                                          |                            |
+| SNAP_COUNT, snapshot         |                                                          |                            |
+| registers) or to an unmapped |                                                          |                            |
+| offset                       |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Word inside the window with  | Nothing changes. The word is forwarded with its fields   | ``+test=ring``             |
+| ``ring_in_valid`` = 0        | copied.                                                  |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Configuration load and the   | The partition latches THRESHOLD and MAX_PASSES at        | untested (in               |
+| start of a pair              | ``clk`` edge e0+4, where e0 is the edge at which the     | ``+test=resets`` and the   |
+|                              | pair's last down sample is presented at the top. Its     | ``pairing`` case loads     |
+|                              | inputs follow the core copy two edges late, so a load    | land before the pair)      |
+|                              | that lands in the core copy at edge e0+1 or earlier      |                            |
+|                              | applies to the pair, and a later one to the next pair. A |                            |
+|                              | load that STATUS[1] shows finished before edge e0        |                            |
+|                              | therefore applies. For a load still in progress at edge  |                            |
+|                              | e0 the order is free, and the pair uses one set or the   |                            |
+|                              | other whole.                                             |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Configuration load and the   | The solver latches DOPPLER_LIMIT, RANGE_SCALE and        | untested                   |
+| solver taking a pair         | VELOCITY_SCALE from the core copy at the edge at which   |                            |
+|                              | it takes the pair, with the values from before that      |                            |
+|                              | edge. A load that lands after the pair has started       |                            |
+|                              | applies to its records but not to its THRESHOLD and      |                            |
+|                              | MAX_PASSES. Every record of a pair uses one set.         |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
 
-+----------------------------+---------------------------------------------------------------------+
-| Transfer and reset         | Outcome                                                             |
-+============================+=====================================================================+
-| Configuration load, core   | The core copy takes its reset values and ack falls. The ring side   |
-| reset                      | sees the core-reset flag, drops req and sets pending. After the     |
-|                            | release a new load carries the current ring registers.              |
-+----------------------------+---------------------------------------------------------------------+
-| Configuration load, ring   | The ring registers take their reset values, req falls and pending   |
-| reset                      | stays set through the reset. The core sees req fall and drops ack.  |
-|                            | After the release a load carries the reset values.                  |
-+----------------------------+---------------------------------------------------------------------+
-| Status snapshot, core      | If the acknowledge reaches the ring side before the core-reset      |
-| reset                      | flag, the snapshot completes with the values captured before the    |
-|                            | reset. Otherwise it is discarded, the shadow keeps its values and   |
-|                            | STATUS[2] is set.                                                   |
-+----------------------------+---------------------------------------------------------------------+
-| Status snapshot, ring      | The shadow, SNAP_COUNT and STATUS clear. The core sees sreq fall    |
-| reset                      | and drops sack, and the next request is taken once the handshake is |
-|                            | idle.                                                               |
-+----------------------------+---------------------------------------------------------------------+
-| Result and credit, core    | Partition, stations and solver are reset at the same edge. The      |
-| reset                      | credit count restarts at six and no result or credit in flight      |
-|                            | survives.                                                           |
-+----------------------------+---------------------------------------------------------------------+
-| Point stream, core reset   | The FIFO is emptied and pt_valid falls, also while pt_ready is low. |
-|                            | This is the only case in which a presented record is withdrawn.     |
-+----------------------------+---------------------------------------------------------------------+
-| Point stream, ring reset   | No effect.                                                          |
-+----------------------------+---------------------------------------------------------------------+
-| Segment capture, core      | The segment, its bank contents and its seeds are lost. The first    |
-| reset                      | valid sample after the release starts a new segment.                |
-+----------------------------+---------------------------------------------------------------------+
-| Ring word, ring reset      | Handled as given in the Kolding-FEU specification, sections 2.3 and |
-|                            | 2.4.                                                                |
-+----------------------------+---------------------------------------------------------------------+
+10.2  Status snapshot
+---------------------
+
+Snapshot requests meet each other, the status counters and the core reset as
+follows.
+
++------------------------------+----------------------------------------------------------+----------------------------+
+| Requests that meet           | Outcome                                                  | Test                       |
++==============================+==========================================================+============================+
+| CONTROL[0] = 1 while         | The request is ignored and not queued. SNAP_COUNT        | ``+test=ring`` (second     |
+| STATUS[0] is 1, the edge of  | increments once, for the snapshot in progress. The       | request while busy)        |
+| the shadow load included     | shadow loads before STATUS[0] falls, so a request made   |                            |
+|                              | after STATUS[0] reads 0 is always taken.                 |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| CONTROL written with bit 0 = | Nothing happens.                                         | ``+test=ring``             |
+| 0                            |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Status counter that changes  | The capture register takes every status input at one     | untested at that edge      |
+| at the edge of the core's    | ``clk`` edge, with the values from before that edge. The |                            |
+| capture                      | partitions' counters reach it through their south        |                            |
+|                              | stations one edge after they change, and RECORDS and     |                            |
+|                              | UNMATCHED directly, so a snapshot holds the partitions'  |                            |
+|                              | counters of one edge and the solver's of the next.       |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| CONTROL[0] = 1 while the     | The snapshot starts and is discarded when the core-reset | untested                   |
+| core is in reset, or before  | flag is seen while it is busy. STATUS[2] is then set,    |                            |
+| the ring side has seen its   | and SNAP_COUNT and the shadow keep their values. The     |                            |
+| release                      | flag falls at the second or third ``ring_clk`` edge      |                            |
+|                              | after core edge 7 of the release (specification, section |                            |
+|                              | 2.3), and for a request inside that window the outcome   |                            |
+|                              | is free.                                                 |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Snapshot while a             | The two handshakes are independent and run at the same   | untested                   |
+| configuration load is in     | time.                                                    |                            |
+| progress                     |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Shadow load and the          | The snapshot is discarded.                               | ``+test=resets`` (core     |
+| core-reset flag at the same  |                                                          | reset in each cycle of a   |
+| ring edge                    |                                                          | snapshot)                  |
++------------------------------+----------------------------------------------------------+----------------------------+
+
+10.3  Segments and seeds
+------------------------
+
+Segments meet processing, and seeds meet the ends of segments and of their
+windows, as follows.
+
++------------------------------+----------------------------------------------------------+----------------------------+
+| Requests that meet           | Outcome                                                  | Test                       |
++==============================+==========================================================+============================+
+| Pair completes while the     | Both segments are discarded and count twice in           | ``+test=errors`` (busy     |
+| previous pair is still       | ``sts_discards``, and capture stays in its slot. This    | discard)                   |
+| processed                    | happens only above the specified sample rate.            |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Marker change inside a       | The segment ends in error at that sample, which starts a | ``r6_errors`` case         |
+| segment                      | segment of the other kind at index 0. The discards       |                            |
+|                              | follow the specification, section 4.1.                   |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed at the edge e0 at which | The seed is not in the new window, which opens at e0+1.  | untested                   |
+| a new complete segment of    | It belongs to the older segment of its kind while that   |                            |
+| its kind ends                | window is open and its half is not closed, and is        |                            |
+|                              | otherwise discarded and counted in ``sts_seed_misses``.  |                            |
+|                              | If the older segment shares the new segment's set, it    |                            |
+|                              | has been discarded, the clear of the new segment takes   |                            |
+|                              | precedence and the seed is dropped without a count. At   |                            |
+|                              | the specified sample rate the older window has always    |                            |
+|                              | ended.                                                   |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed at e0+1 and at          | The seed belongs to the segment that ended at e0.        | ``r3_window`` and          |
+| e0+12,800                    |                                                          | ``workload`` cases         |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed at e0+12,801            | The window has ended. The seed is discarded and counted, | ``r3_window`` case         |
+|                              | and a half that closed short at the window's end counts  |                            |
+|                              | once more.                                               |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed that completes the      | The seed is stored and the half closes by its count, so  | ``r3_window`` case         |
+| declared count at the        | no short close is counted.                               |                            |
+| window's last edge           |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed that completes the      | The seed is stored and the half closes at that edge. The | ``r6_errors`` case         |
+| declared count, then a       | further word reaches a closed half, is discarded and     |                            |
+| further word of the same     | counted once.                                            |                            |
+| segment                      |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed while a segment of its  | An error segment opens no window. The seed goes to the   | ``r6_errors`` case         |
+| kind ends in error           | last complete segment of its kind while that window is   |                            |
+|                              | open, and is counted as a miss otherwise.                |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seeds of a complete segment  | They are stored and dropped with the set, and not        | ``r6_errors`` case         |
+| that capture discards later  | counted again. The half still closes at its count or at  |                            |
+|                              | its window's end, and a short close still counts once.   |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+
+10.4  Result buffer and credits
+-------------------------------
+
+The partition's result buffer and its credits meet as follows.
+
++------------------------------+----------------------------------------------------------+----------------------------+
+| Requests that meet           | Outcome                                                  | Test                       |
++==============================+==========================================================+============================+
+| ``res_credit`` pulse at the  | The credit is counted. The drop depends only on the send | untested at that edge      |
+| edge at which a pair is      | half holding results, not on the credit count.           | (``+test=backpressure``    |
+| dropped                      |                                                          | drops pairs with credits   |
+|                              |                                                          | in flight)                 |
++------------------------------+----------------------------------------------------------+----------------------------+
+| ``res_credit`` pulse at the  | The credit count is unchanged.                           | ``+test=backpressure``     |
+| edge of a send               |                                                          | (credits spent as they     |
+|                              |                                                          | return)                    |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Pair ends at the edge at     | At that edge the send half still holds that result, so   | untested                   |
+| which the older pair's last  | the new pair is dropped whole and counted in             |                            |
+| result is loaded into        | ``sts_drops``. A pair that ends one edge later is sent.  |                            |
+| ``res_data``                 |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Pair ends while the send     | The new pair is dropped whole and counted.               | ``+test=backpressure``     |
+| half waits for credits       |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Pair without results ends    | The pair is neither sent nor dropped, and ``sts_drops``  | untested                   |
+| while the send half holds    | is unchanged.                                            |                            |
+| results                      |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+
+10.5  Pair solver and point FIFO
+--------------------------------
+
+The solver's input entries and the point FIFO meet as follows.
+
++------------------------------+----------------------------------------------------------+----------------------------+
+| Requests that meet           | Outcome                                                  | Test                       |
++==============================+==========================================================+============================+
+| Pairs of several beams       | They are taken one at a time in round-robin order,       | ``+test=solver``,          |
+| complete while the solver    | starting after the beam served last (beam 0 first after  | ``pairing`` case           |
+| works on another             | a core reset). The order in which they completed does    |                            |
+|                              | not matter.                                              |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Result written into a beam's | Both take effect, and the freed entry's credit is        | ``+test=backpressure``     |
+| solver entries at the edge   | returned.                                                | (all eight beams)          |
+| at which the solver frees    |                                                          |                            |
+| entries of that beam         |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| ``pt_ready`` low at the edge | No record leaves at that edge. The FIFO takes no further | ``+test=backpressure``     |
+| at which the FIFO becomes    | record and the solver holds its next one until a place   | (``pt_ready`` low until    |
+| full (32 records)            | is free. No record is lost or reordered.                 | the FIFO is full)          |
++------------------------------+----------------------------------------------------------+----------------------------+
+| ``pt_ready`` high at an edge | The head record leaves at that edge. The FIFO takes the  | ``+test=backpressure``     |
+| at which the FIFO is full    | held record at the next edge, because it takes records   | (``pt_ready`` toggled and  |
+| and the solver holds a       | by its fill count alone.                                 | random)                    |
+| record                       |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Record written into the FIFO | The record passes through the store, so ``pt_valid`` is  | ``+test=backpressure``     |
+| at the edge at which the     | low for one cycle before it is presented.                |                            |
+| head leaves, with no record  |                                                          |                            |
+| stored behind it             |                                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+
+11  Resets against traffic
+==========================
+
+A reset of one domain can arrive in the middle of every transfer, also of a
+transfer on the other clock. The outcome of each is given below. The edges at
+which each reset takes effect and ends are given in the Kolding-FEU
+specification, sections 2.3 and 2.4, with f the last ``clk`` edge before
+``rst_n`` falls.
+
++------------------------------+----------------------------------------------------------+----------------------------+
+| Transfer and reset           | Outcome                                                  | Test                       |
++==============================+==========================================================+============================+
+| Ring words, core reset       | Words are forwarded and answered in every ring cycle,    | ``+test=resets`` (ring     |
+|                              | and the ring registers keep their values and take        | traffic through every      |
+|                              | writes. STATUS[1] reads 1 from one ring cycle after the  | reset)                     |
+|                              | core-reset flag is seen until the reload has finished.   |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Configuration load, core     | The core copy takes its reset values and ``ack`` falls.  | ``+test=resets`` (reset in |
+| reset                        | The ring side sees the core-reset flag, drops ``req``    | and release beside each    |
+|                              | and sets pending, and after the release a new load       | cycle of a transfer, copy  |
+|                              | carries the current ring registers. A core that leaves   | shown by a pair),          |
+|                              | reset while it still sees ``req`` takes ``hold`` once    | ``reset_core`` case        |
+|                              | more before that reload, which always comes last.        |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Configuration load, ring     | The ring registers take their reset values, ``req``      | ``+test=resets`` (as       |
+| reset                        | falls and pending stays set through the reset. The core  | above), ``pairing`` case   |
+|                              | sees ``req`` fall and drops ``ack``. After the release a |                            |
+|                              | load carries the reset values. The synchronizers are not |                            |
+|                              | reset, so that load waits until ``ack_s`` is 0.          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Configuration load, both     | The load follows once both domains have been released    | ``+test=resets`` (as       |
+| resets                       | and carries the reset values.                            | above)                     |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Status snapshot, core reset  | If the acknowledge reaches the ring side before the      | ``+test=resets`` (reset in |
+|                              | core-reset flag, the snapshot completes with the values  | each cycle of a snapshot,  |
+|                              | captured before the reset. Otherwise it is discarded,    | both outcomes seen)        |
+|                              | the shadow keeps its values and STATUS[2] is set. Which  |                            |
+|                              | of the two happens is free.                              |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Status snapshot, ring reset  | SNAP_COUNT and STATUS[2] return to 0 and the snapshot    | ``+test=resets`` (reset in |
+|                              | registers read 0 until the next snapshot. The core sees  | every fourth cycle of a    |
+|                              | ``sreq`` fall and drops ``sack``. STATUS[0] reads 0 once | snapshot)                  |
+|                              | ``sack_s`` has fallen, and the next request is taken     |                            |
+|                              | from then on.                                            |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Samples, seeds, results and  | No effect. A pair in processing keeps its THRESHOLD and  | ``+test=resets`` (ring     |
+| records, ring reset          | MAX_PASSES, and the solver uses the reset values for     | reset at down sample 100), |
+|                              | every pair that it takes after the reload has landed     | ``pairing`` case           |
+|                              | (section 10.1).                                          |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Segment capture, core reset  | The segment, its bank contents and its seeds are lost.   | ``reset_core`` and         |
+|                              | The first valid sample taken after the release starts a  | ``pairing`` cases,         |
+|                              | new segment.                                             | ``+test=resets`` (reset at |
+|                              |                                                          | up sample 300)             |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Seed, core reset             | Seed sets and windows are lost. A seed taken after the   | ``reset_core`` case        |
+|                              | release while no window is open is counted as a miss.    |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Result and credit, core      | Partitions, stations and solver are reset at the same    | ``reset_core`` and         |
+| reset                        | edge. The credit count restarts at six, and no result or | ``pairing`` cases          |
+|                              | credit in flight survives.                               |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Point stream, core reset     | The FIFO is emptied and ``pt_valid`` is low after        | untested with ``pt_ready`` |
+|                              | ``clk`` edge f+6 (f+7 when the fall is taken an edge     | low (``+test=resets``      |
+|                              | late), also while ``pt_ready`` is low. This is the only  | checks ``pt_valid`` low    |
+|                              | case in which a presented record is withdrawn. A record  | from f+7)                  |
+|                              | presented at edge f+6 leaves when ``pt_ready`` is high.  |                            |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Point stream, ring reset     | No effect.                                               | ``+test=resets``,          |
+|                              |                                                          | ``pairing`` case           |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Ring word, ring reset        | Handled as given in the specification, sections 2.3 and  | ``+test=resets`` (words at |
+|                              | 2.4.                                                     | ring edges 4 and 5)        |
++------------------------------+----------------------------------------------------------+----------------------------+
+| Sample and seed, core reset  | Handled as given in the specification, sections 2.3 and  | ``+test=resets`` (seeds at |
+|                              | 2.4.                                                     | edges 7 and 8),            |
+|                              |                                                          | ``reset_core`` case        |
++------------------------------+----------------------------------------------------------+----------------------------+

@@ -25,8 +25,10 @@ a band south of each partition. Each partition serves one beam and holds four
 The partition is planned at 26,000 cells and the top at 14,000, about 222,000
 placed cells in all. The width of the NCO output, the mixer products and the
 bin products is ``MIXER_WIDTH``, written W below. It is a constant of the RTL
-include file, set to 16, and may be moved within 14 to 18 after the first
-synthesis. The top overrides no parameter of the partition.
+include file ``feu_params.vh``. It was planned at 16 and is set to 14, the
+value within the accepted range of 14 to 18 that came nearest to the planned
+size in the first synthesis (run record ``channel_sizing``). The top overrides
+no parameter of the partition.
 
 The partition's units are listed below in data-flow order, with their first
 size estimate at W = 16.
@@ -88,15 +90,21 @@ Clock gates, SRAMs and synchronizers are instantiated only through wrappers:
 ``feu_clock_gate`` on ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as its test
 enable, ``feu_sram`` on ``fakeram_256x64``, ``feu_sync`` with two flops on the
 destination clock, and ``feu_reset_sync`` with two
-``DFFASRHQNx1_ASAP7_75t_R``. A clock gate's enable is forced on while its
-domain is in reset, so gated registers see the synchronous reset.
+``DFFASRHQNx1_ASAP7_75t_R``. The enable of the partition's estimator gate
+(``u_engine_gate``) is forced on while the partition is in reset, so the
+registers behind it see the synchronous reset. The other gates are not forced:
+the shadow and capture gates of the ring node, the entry gates of the pair
+solver and the store gates of the point FIFO. Their registers have no reset and
+are written before their contents are used, so a reset loses nothing in them.
 
 2.2  Reset structure
 --------------------
 
-Every flop outside the reset synchronizers has a synchronous reset, because no
-ASAP7 scan flop has an asynchronous one. Each raw reset is synchronized at the
-top by ``feu_reset_sync`` (``u_core_reset`` on ``clk``, ``u_ring_reset`` on
+Every flop with a reset, outside the reset synchronizers, resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The reset delivery flops,
+the flops of ``feu_sync`` and data registers that are written before they are
+used have no reset. Each raw reset is synchronized at the top by
+``feu_reset_sync`` (``u_core_reset`` on ``clk``, ``u_ring_reset`` on
 ``ring_clk``), which asserts at once and releases at the second edge of its
 clock. Two plain retiming flops follow each synchronizer. They hold the
 asynchronous assertion back to a clock edge, because a synchronous-reset flop
@@ -149,8 +157,10 @@ at once, and the retiming flops take it at edges f+1 and f+2, or one edge later
 when the fall lies in the capture window of the first retiming flop. Every core
 register is then in reset from edge f+6 (f+7 at the latest) until the release
 of section 2.3. Samples and seeds presented at edges f+1 to f+5 may be taken
-and are lost with the rest of the core state. A record can still leave on the
-point stream at edges up to f+5, and ``pt_valid`` is low after edge f+6.
+and are lost with the rest of the core state. The point FIFO is reset at edge
+f+6 with the other core registers, so a record presented at edges up to f+6
+still leaves when ``pt_ready`` is high, and ``pt_valid`` is low after edge f+6.
+Both move one edge later when the fall is taken an edge late.
 
 ``ring_rst_n`` falls between ring edges f and f+1. The ring logic is in reset
 from ring edge f+3 (f+4 at the latest). Ring words presented at ring edges f+1
@@ -173,9 +183,11 @@ values, and a status snapshot in progress is discarded.
 A ring reset alone returns the ring registers, the snapshot shadow and
 ``SNAP_COUNT`` to their reset values and is followed by a configuration load,
 so the core copy takes the reset values. Core processing goes on and samples,
-seeds and records keep flowing. A pair uses the configuration latched at its
-start, so a pair in progress finishes with the old values. A status snapshot in
-progress is discarded.
+seeds and records keep flowing. A pair in processing keeps the
+``cfg_threshold`` and ``cfg_max_passes`` latched at its start, and the solver
+uses the reset values of ``DOPPLER_LIMIT`` and the two scales for every pair
+that it takes after the reload has landed (sections 4.3 and 6.3). A status
+snapshot in progress is discarded.
 
 A reset of both domains does both. The configuration load follows once both
 domains have been released. The handshakes themselves are specified in the
@@ -201,16 +213,21 @@ cleanly at two consecutive ring edges, even when the first of the three falls
 in the synchronizer's window.
 
 The ring reset must be seen by the core. It clears the request of both
-handshakes, and the core has to see each request fall and clear its
-acknowledge before the ring logic leaves reset. Otherwise the ring side's
-acknowledge synchronizer, cleared by the same reset, would show an idle
-acknowledge that the core has not yet given, and the first load or snapshot
-after the reset would complete without reaching the core. The core sees the
-request fall through its two-flop synchronizer, one edge later when the first
-flop is metastable, and clears the acknowledge at the next edge, so it needs
-four ``clk`` cycles. A floor of 32 ``clk`` cycles covers this eight times over
-at any ring clock frequency, and the same floor is kept for ``rst_n`` so that
-both resets follow one rule.
+handshakes. The synchronizers have no reset, so the ring side keeps seeing the
+core's acknowledge through the reset, and after the release a new load or
+snapshot starts only when the synchronized acknowledge is 0 (Kolding-FEU
+interface, sections 8 and 9). An acknowledge that the core has not yet
+withdrawn therefore holds it back. The reset must still outlast an acknowledge
+that the core raises for the request that the reset cut off. Otherwise that
+acknowledge could reach the ring side after the release and end the next load
+or snapshot before the core has taken it. The core sees the request fall
+through its two-flop synchronizer, one edge later when the first flop is
+metastable, and clears the acknowledge at the next edge, within four ``clk``
+cycles. The ring side's synchronizer shows the 0 two ring edges later, three
+when its first flop is metastable. Four ``ring_clk`` cycles cover both steps
+when a ring cycle is at least four ``clk`` cycles long, and a floor of 32
+``clk`` cycles covers them at any ring clock frequency. The same floor is kept
+for ``rst_n`` so that both resets follow one rule.
 
 The minimum low time of each reset is therefore as follows.
 
@@ -253,11 +270,14 @@ station sees ``seed_valid``.
 
 The result port runs on credits, because its ready would otherwise arrive a
 cycle late through the pin registers. A result sent at edge t is in the solver's
-input register at edge t+2. If the solver frees it at once, its credit flop is
-set at edge t+3, the station at t+4 and the partition input flop at t+5, so
-the credit can be spent at edge t+6. The loop is six edges long and a pair
-has at most six results, so six credits (``RESULT_CREDITS``) and six solver
-entries per beam let a pair stream without a bubble.
+input register at edge t+2 and in its solver entry at edge t+3. Even if the
+solver freed it at once, its credit flop would be set at edge t+4, the station
+at t+5 and the partition input flop at t+6, and the credit count would take it
+at t+7, so the credit could be spent at edge t+8. The loop is therefore at
+least eight edges long, and longer in practice because the solver frees the
+entries of a pair only after it has matched the whole pair. A pair has at most
+six results, so six credits (``RESULT_CREDITS``) and six solver entries per
+beam let a pair stream without a bubble whatever the length of the loop.
 
 4  Channel partition
 ====================
@@ -334,8 +354,12 @@ following rules then apply:
 - Seeds of a segment that is later discarded are dropped with the set and not
   counted again. The half still closes at its count or its window end, and a
   short close still counts once.
-- A set is freed when its pair's processing ends. A freed half stays closed
-  until the next complete segment of its kind in that slot.
+- A half is not cleared when its pair ends, but only when the next complete
+  segment of its kind in its slot ends. When a pair ends both of its halves
+  are closed, since processing has waited on each slot until its entry was
+  valid or its half had closed, so they take no further seeds. Capture returns
+  to a slot only after that slot's pair has ended (section 4.1), so a set is
+  never cleared while its pair is processed.
 
 When a new complete segment ends at the same edge as a seed of its kind
 arrives, the seed still belongs to the older segment, since the new window
@@ -349,14 +373,18 @@ and the seed is dropped without a count.
 Processing takes one pair at a time, the up segment first and then the down
 segment. At its start a pair gets its two-bit pair tag, 0 for the first pair
 after reset and one more for each later pair, and ``cfg_threshold`` and
-``cfg_max_passes`` are latched. A ring write therefore never applies to part of
-a pair. Returns are taken in slot order 0, 1, 2. For each slot the sequencer
-waits until the entry is valid or the half is closed, and skips the slot if the
-half closed without it. Each return runs its passes (section 5), one
-cancellation, and writes its result into the result buffer. The pair ends after
-the down segment's last return, or at once when both halves closed empty. Its
-seed set is then freed, ``sts_pairs`` is incremented and the result buffer rule
-of section 4.4 applies.
+``cfg_max_passes`` are latched. The solver latches the other three
+configuration registers when it takes the pair (section 6.3). Each register
+therefore holds one value for the whole pair and a ring write never applies to
+part of a pair, but a set of registers written while the pair is processed can
+apply in part to this pair and in part to the next. Returns are taken in slot
+order 0, 1, 2. For each slot the sequencer waits until the entry is valid or
+the half is closed, and skips the slot if the half closed without it. Each
+return runs its passes (section 5), one cancellation, and writes its result
+into the result buffer. The pair ends after the down segment's last return, or
+at once when both halves closed empty. ``sts_pairs`` is then incremented and
+the result buffer rule of section 4.4 applies. The pair's seed set is left as
+it is (section 4.2).
 
 The pair time runs from the edge at which the pair is handed to processing to
 the edge at which it ends. At the specified rates it stays below 25,600 cycles
@@ -672,8 +700,9 @@ with both scales at 4096 the record holds range = (6,553,600 * 4096) >>> 22 =
 The solver has an input buffer of six entries per beam, filled from the south
 station. A beam's pair is complete when its result with last set has arrived.
 Complete pairs are taken one at a time, beams in round-robin order starting
-after the last beam served (beam 0 first after reset). The configuration used
-for a pair is the solver's core copy at the edge at which the pair is taken.
+after the last beam served (beam 0 first after reset). The solver latches
+``DOPPLER_LIMIT``, ``RANGE_SCALE`` and ``VELOCITY_SCALE`` from the core copy at
+the edge at which it takes a pair and uses them for the whole pair.
 
 For one pair, U is the list of its up results with converged set and D the list
 of its down results with converged set, both in slot order. Each u in U is
