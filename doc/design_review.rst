@@ -38,12 +38,12 @@ Runs marked planned belong to the physical design and have not been made yet.
 |      |        | processing its up returns, and a   | belong to the most recent complete | and last edge of     |
 |      |        | table indexed by segment and slot  | segment of their kind. Two seed    | their window during  |
 |      |        | overwrites them.                   | sets, one per slot, freed when     | the previous pair)   |
-|      |        |                                    | their pair ends.                   |                      |
+|      |        |                                    | the slot's next segment ends.      |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | R4   | high   | With the result port's ready       | The result port runs on credits,   | +test=backpressure   |
 |      |        | registered at the pin, the         | six of them, and the solver holds  | (pt_ready low,       |
 |      |        | partition sees it a cycle late and | six entries per beam, which covers | toggled and random,  |
-|      |        | presents the same result again     | the six-edge round trip.           | all eight beams)     |
+|      |        | presents the same result again     | a pair's six results.              | all eight beams)     |
 |      |        | after a transfer.                  |                                    |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | R5   | medium | The zero bin measured at one       | The tone is rebuilt at the last    | model/figures.py     |
@@ -70,10 +70,10 @@ Runs marked planned belong to the physical design and have not been made yet.
 |      |        | so a seed taken in between was     |                                    | mid-traffic)         |
 |      |        | lost.                              |                                    |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
-| R8   | high   | A clock gate whose enable resets   | Each clock gate's enable is forced | four-state Icarus    |
-|      |        | to idle gives its registers no     | on while its domain is in reset.   | simulation after     |
-|      |        | edge during reset, so their valid  |                                    | reset, and           |
-|      |        | bits stay unknown and reach        |                                    | +test=resets (reset  |
+| R8   | high   | A clock gate whose enable resets   | The engine gate's enable is forced | four-state Icarus    |
+|      |        | to idle gives its registers no     | on in reset; the other gates drive | simulation after     |
+|      |        | edge during reset, so their valid  | registers without a reset, written | reset, and           |
+|      |        | bits stay unknown and reach        | before use.                        | +test=resets (reset  |
 |      |        | res_valid.                         |                                    | with every unit      |
 |      |        |                                    |                                    | idle)                |
 +------+--------+------------------------------------+------------------------------------+----------------------+

@@ -608,9 +608,9 @@ specification, sections 2.3 and 2.4, with f the last ``clk`` edge before
 |                              | ``sack_s`` has fallen, and the next request is taken     |                            |
 |                              | from then on.                                            |                            |
 +------------------------------+----------------------------------------------------------+----------------------------+
-| Samples, seeds, results and  | No effect. A pair in processing keeps its THRESHOLD and  | ``+test=resets`` (ring     |
-| records, ring reset          | MAX_PASSES, and the solver uses the reset values for     | reset at down sample 100), |
-|                              | every pair that it takes after the reload has landed     | ``pairing`` case           |
+| Samples, seeds, results and  | No effect. A pair in processing keeps its THRESHOLD and  | untested for a pair in     |
+| records, ring reset          | MAX_PASSES, and the solver uses the reset values for     | processing; ``pairing``    |
+|                              | every pair that it takes after the reload has landed     | case for later pairs       |
 |                              | (section 10.1).                                          |                            |
 +------------------------------+----------------------------------------------------------+----------------------------+
 | Segment capture, core reset  | The segment, its bank contents and its seeds are lost.   | ``reset_core`` and         |
