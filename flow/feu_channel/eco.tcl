@@ -68,47 +68,17 @@ foreach inst [$block getInsts] {
 }
 puts "ECO cells placed: [llength $moved]"
 
-# The wires of every net that touches a new or resized cell are routed
-# again
-set changed {}
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend changed $net
-        }
+# Every net is routed again from the global route's guides. Routing only
+# the changed nets stopped with DRT-1231 on an untouched scan pin (run P9,
+# u_sequencer/set_bin[92]). Restarted, the router left 103 violations, and
+# with the other nets held as special nets it removed their wires.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-
-# Every other routed net is held as fixed wiring while the router runs.
-# On a routed database the router's first passes otherwise take, window
-# by window, each pin that a routed wire meets, and stop with DRT-1231
-# where all of a pin's access points lie across a window's edge (run P9:
-# u_sequencer/set_bin[92], on an untouched net). The router rejects a
-# special net's guides (DRT-0218), so they are written out and read back.
-write_guides $out/$design.guide
-set held {}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        $net setSpecial
-        $net clearGuides
-        lappend held $net
-    }
-}
-puts "Nets routed again: [llength [lsort -unique $changed]]; routed nets held as fixed wiring: [llength $held]"
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_iterations -verbose 1
-foreach net $held {
-    $net clearSpecial
-}
-foreach net $changed {
-    $net clearGuides
-}
-read_guides $out/$design.guide
-puts "Router violations after the ECO: [drt::detailed_route_num_drvs]"
 check_antennas -report_file $out/antenna.rpt
 
 # ------------------------------------------------------------------------
