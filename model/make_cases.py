@@ -22,6 +22,11 @@ FIRST_SAMPLE = 100
 RESET_LENGTH = 64
 UNKNOWN      = 0xFFFFFFFF
 
+# Ring reset event of the testbench, and the cycles after its release by
+# which the configuration reload has surely landed in the core copy
+EVENT_RING_RESET = 5
+RELOAD_MARGIN    = 2000
+
 
 # ------------------------------------------------------------------
 # Signals
@@ -132,8 +137,47 @@ class Stimulus:
     def reset(self, cycle, length=RESET_LENGTH):
         self.events.append(feu.Event(cycle, feu.EVENT_RESET, length))
 
+    def ring_reset(self, cycle, length=RESET_LENGTH):
+        self.events.append(feu.Event(cycle, EVENT_RING_RESET, length))
+
     def sorted_events(self):
         return sorted(self.events, key=lambda e: (e.cycle, e.kind))
+
+
+class RingResetBlock(feu.Block):
+    """The model with ring resets, after which the core copy takes the reset values."""
+
+    def __init__(self, config, ring_resets):
+        super().__init__(config)
+        self.ring_resets = sorted(ring_resets)
+
+    def advance(self, cycle):
+        while self.ring_resets and self.ring_resets[0] <= cycle:
+            at = self.ring_resets.pop(0)
+            super().advance(at)
+            self.emit()
+            self.config = feu.Config()
+        super().advance(cycle)
+
+
+def block_for(stim):
+    resets = [e.cycle for e in stim.events if e.kind == EVENT_RING_RESET]
+    if resets:
+        return RingResetBlock(stim.config, resets)
+    return feu.Block(stim.config)
+
+
+def check_ring_resets(stim, outcome):
+    """No pair may be processed or solved while a ring reset and its reload are under way."""
+    for event in stim.events:
+        if event.kind != EVENT_RING_RESET:
+            continue
+        quiet_end = event.cycle + event.payload + RELOAD_MARGIN
+        for pair in outcome.pairs:
+            if pair.latest_end + feu.RECORD_SLACK < event.cycle or pair.handoff > quiet_end:
+                continue
+            raise feu.StimulusError("%s: beam %d pair %d meets the ring reset at %d"
+                                    % (stim.name, pair.beam, pair.serial, event.cycle))
 
 
 def seed_words(beam, up, bins, order=None):
@@ -590,6 +634,81 @@ def case_saturation():
     return stim
 
 
+def case_pairing():
+    # VELOCITY_SCALE 1 leaves the velocity of every candidate at 0 or -1,
+    # so nearly every match is decided by the tie rule.
+    config = feu.Config(threshold=1000, max_passes=5, velocity_scale=1)
+    stim = Stimulus("pairing", config, 110)
+    rng = stim.rng
+    stim.notes.append("VELOCITY_SCALE 1, THRESHOLD 1000, MAX_PASSES 5 until the ring reset, reset values after it")
+    lone = 6
+    n = feu.SEGMENT_SAMPLES
+
+    # pairs 0 to 2: three targets on every beam; pair 2 has a full-scale
+    # constant on beam 7, the largest bin powers a lane can give
+    for pair in range(3):
+        targets = [random_targets(rng, 3) for _ in range(feu.BEAMS)]
+        up, down = pair_lanes(targets, rng, 4.0)
+        if pair == 2:
+            targets[7] = [Target(0.0, 0.0, 1.0, 1.0)]
+            up[7] = [(-2048, -2048)] * n
+            down[7] = [(2047, -2048)] * n
+        up_end = stim.segment(True, up)
+        down_end = stim.segment(False, down)
+        stim.spread(up_end + rng.randint(1, 2000), standard_seeds(rng, targets, True), gaps=(5, 250))
+        stim.spread(down_end + rng.randint(1, 1000), standard_seeds(rng, targets, False), gaps=(5, 150))
+
+    # pairs 3 and 4: only the lone beam has returns, the others close both
+    # halves at once with count-0 words, so the solver serves one beam twice
+    for pair in range(2):
+        targets = [random_targets(rng, 2) if b == lone else [] for b in range(feu.BEAMS)]
+        up, down = pair_lanes(targets, rng, 4.0)
+        up_end = stim.segment(True, up)
+        down_end = stim.segment(False, down)
+        for kind, end in ((True, up_end), (False, down_end)):
+            tones = [t.up if kind else t.down for t in targets[lone]]
+            words = [seed_words(lone, kind, [seed_bin(t.frequency) for t in tones], shuffled(rng, range(2)))]
+            words += [[(b, kind, 0, 0, 0)] for b in range(feu.BEAMS) if b != lone]
+            stim.spread(end + rng.randint(1, 300), interleave(rng, words), gaps=(3, 60))
+
+    # ring reset once pair 4 has left the solver, long before pair 5 starts
+    ring_reset = down_end + 18000
+    stim.ring_reset(ring_reset)
+
+    # pair 5: the reset configuration
+    targets = [random_targets(rng, rng.choice([1, 2, 3])) for _ in range(feu.BEAMS)]
+    up, down = pair_lanes(targets, rng, 4.0)
+    up_end = stim.segment(True, up)
+    down_end = stim.segment(False, down)
+    stim.spread(up_end + rng.randint(1, 2000), standard_seeds(rng, targets, True), gaps=(5, 250))
+    stim.spread(down_end + rng.randint(1, 1000), standard_seeds(rng, targets, False), gaps=(5, 150))
+
+    # pair 6 is lost to a core reset in the middle of its first up return,
+    # while the estimator runs; samples pause until the release, and pair
+    # 7 restarts at pair tag 0 with the configuration reloaded
+    targets = [random_targets(rng, 3) for _ in range(feu.BEAMS)]
+    up, down = pair_lanes(targets, rng, 4.0)
+    up_end = stim.segment(True, up)
+    down_end = stim.segment(False, down)
+    stim.spread(up_end + rng.randint(1, 500), standard_seeds(rng, targets, True), gaps=(3, 40))
+    stim.spread(down_end + 1, standard_seeds(rng, targets, False), gaps=(3, 20))
+    core_reset = down_end + 1500
+    stim.reset(core_reset)
+    stim.resume(core_reset + RESET_LENGTH + 8)
+
+    # pair 7
+    targets = [random_targets(rng, rng.choice([1, 2, 3])) for _ in range(feu.BEAMS)]
+    up, down = pair_lanes(targets, rng, 4.0)
+    up_end = stim.segment(True, up)
+    down_end = stim.segment(False, down)
+    stim.spread(up_end + rng.randint(1, 2000), standard_seeds(rng, targets, True), gaps=(5, 250))
+    stim.spread(down_end + rng.randint(1, 1000), standard_seeds(rng, targets, False), gaps=(5, 150))
+
+    stim.notes.append("lone beam %d in pairs 3 and 4, ring reset at cycle %d and core reset at cycle %d, "
+                      "%d cycles each" % (lone, ring_reset, core_reset, RESET_LENGTH))
+    return stim
+
+
 CASE_BUILDERS = {
     "workload":     case_workload,
     "r1_offsets":   case_r1_offsets,
@@ -600,6 +719,7 @@ CASE_BUILDERS = {
     "reset_core":   case_reset_core,
     "backpressure": case_backpressure,
     "saturation":   case_saturation,
+    "pairing":      case_pairing,
 }
 
 
@@ -611,12 +731,13 @@ def finish(stim):
     """Place the end event after every window and record, then run the model."""
     events = stim.sorted_events()
     last_event = events[-1].cycle
-    trial = feu.Block(stim.config).run(events + [feu.Event(1 << 27, feu.EVENT_END)])
+    trial = block_for(stim).run(events + [feu.Event(1 << 27, feu.EVENT_END)])
     windows = max(e.cycle for e in events if e.kind == feu.EVENT_SAMPLE) + feu.SEED_WINDOW + 16
     end = max(last_event, trial.last_record, windows)
     end = (end // 100 + 1) * 100
     events.append(feu.Event(end, feu.EVENT_END))
-    outcome = feu.Block(stim.config).run(events)
+    outcome = block_for(stim).run(events)
+    check_ring_resets(stim, outcome)
     return events, outcome
 
 

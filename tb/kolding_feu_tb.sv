@@ -69,6 +69,7 @@ module kolding_feu_tb;
   localparam logic [3:0]  KIND_SAMPLE       = 4'd1;
   localparam logic [3:0]  KIND_SEED         = 4'd2;
   localparam logic [3:0]  KIND_RESET        = 4'd4;
+  localparam logic [3:0]  KIND_RING_RESET   = 4'd5;
   localparam logic [3:0]  KIND_END          = 4'd15;
 
   // Bench-made chirp pairs: two targets per beam, a static one in
@@ -164,6 +165,7 @@ module kolding_feu_tb;
   longint watchdog_cycles;
   int     error_count;
   string  first_error;
+  int     snap_count_expected;
 
   function automatic void fail(input string message);
     error_count = error_count + 1;
@@ -201,6 +203,8 @@ module kolding_feu_tb;
   bit           core_fall_pending;
   longint       core_release_edge;
   bit           core_release_pending;
+  longint       ring_release_edge;
+  bit           ring_release_pending;
 
   int           ready_mode;
   int           ready_percent;
@@ -225,6 +229,11 @@ module kolding_feu_tb;
       rst_n                = 1'b1;
       core_release_pending = 1'b0;
     end
+    if (ring_release_pending && clk_edges >= ring_release_edge) begin
+      ring_rst_n           = 1'b1;
+      ring_release_pending = 1'b0;
+      snap_count_expected  = 0;
+    end
 
     while (play_index < play_count && play_cycle[play_index] == clk_edges) begin
       case (play_kind[play_index])
@@ -245,6 +254,15 @@ module kolding_feu_tb;
             core_fall_pending    = 1'b1;
             core_release_edge    = clk_edges + 1 + longint'(play_payload[play_index]);
             core_release_pending = 1'b1;
+          end
+        end
+        // A ring reset event at cycle c holds ring_rst_n low from after
+        // edge c for L cycles
+        KIND_RING_RESET: begin
+          if (play_payload[play_index] != 0) begin
+            ring_rst_n           = 1'b0;
+            ring_release_edge    = clk_edges + longint'(play_payload[play_index]);
+            ring_release_pending = 1'b1;
           end
         end
         KIND_END: ;
@@ -659,7 +677,6 @@ module kolding_feu_tb;
   // Ring side: access tasks
   // ================================================================
 
-  int          snap_count_expected;
   logic [31:0] snap_beam [LANES][8];
   logic [31:0] snap_records;
   logic [31:0] snap_unmatched;
@@ -915,6 +932,7 @@ module kolding_feu_tb;
   int           case_pairs_with_records [LANES];
   int           case_event_count;
   int           case_sample_count;
+  int           case_core_resets;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -963,10 +981,13 @@ module kolding_feu_tb;
   task automatic start_case(input longint origin);
     int sample = 0;
     clear_player();
+    case_core_resets = 0;
     for (int index = 0; index < case_event_count; index++) begin
       logic [3:0]  kind    = case_events[index][63:60];
       longint      cycle   = origin + longint'(case_events[index][59:32]);
       logic [31:0] payload = case_events[index][31:0];
+      if (kind == KIND_RESET)
+        case_core_resets = case_core_resets + 1;
       if (kind == KIND_SAMPLE) begin
         add_event(cycle, kind, payload, sample);
         sample = sample + 1;
@@ -1011,7 +1032,9 @@ module kolding_feu_tb;
         if (report)
           fail($sformatf("%s: DROPS_%0d = %0d with pt_ready high", label, beam, snap_beam[beam][REG_DROPS]));
       end
-      if (case_meta[base + 5] == META_ANY)
+      // Results sent over a whole case do not compare with the counters
+      // after a core reset inside it
+      if (case_meta[base + 5] == META_ANY || case_core_resets > 0)
         sent_known = 1'b0;
       else
         sent = sent + case_meta[base + 5];
@@ -1557,6 +1580,318 @@ module kolding_feu_tb;
     ring_read(OFF_THRESHOLD, status);
   endtask
 
+  // Polls STATUS after a reset until a load has followed it and the
+  // ring end is idle with the core out of reset
+  task automatic await_reload(input string label);
+    logic [31:0] status;
+    bit          seen_load;
+    int          polls;
+    seen_load = 1'b0;
+    polls     = 0;
+    do begin
+      ring_read(OFF_STATUS, status);
+      if (status[1])
+        seen_load = 1'b1;
+      polls = polls + 1;
+    end while ((status[1:0] != 2'b00 || !rst_n || core_since_release < CORE_ACCEPT_EDGE) && polls < 200);
+    if (status[1:0] != 2'b00)
+      fail($sformatf("%s: STATUS stays %h", label, status));
+    if (!seen_load)
+      fail($sformatf("%s: no configuration load followed", label));
+    ring_read(OFF_THRESHOLD, status);
+  endtask
+
+  int snapshots_completed;
+  int snapshots_discarded;
+
+  // One reset during a status snapshot: 0 core, 1 ring, 2 both. After a
+  // core reset alone the snapshot has either completed or been discarded,
+  // never both; a ring reset clears SNAP_COUNT and STATUS.
+  task automatic snapshot_trial(input int kind, input int delay);
+    int          id;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    logic [31:0] status;
+    string       label;
+
+    label = $sformatf("reset %0d at %0d cycles into a snapshot", kind, delay);
+    ring_read(OFF_SNAP_COUNT, count_before);
+    ring_post(1'b1, {WINDOW, OFF_CONTROL}, 32'h1, id);
+    wait (ring_sampled_id >= id);
+    @(negedge clk);
+    repeat (delay) @(negedge clk);
+    if (kind != 1) begin
+      rst_n                = 1'b0;
+      core_release_edge    = clk_edges + core_reset_cycles;
+      core_release_pending = 1'b1;
+    end
+    if (kind != 0) begin
+      ring_rst_n = 1'b0;
+      repeat (core_reset_cycles) @(negedge clk);
+      ring_rst_n          = 1'b1;
+      snap_count_expected = 0;
+      ring_wait_ready();
+    end
+    wait (rst_n && core_since_release > CORE_ACCEPT_EDGE);
+    do
+      ring_read(OFF_STATUS, status);
+    while (status[0]);
+    await_reload(label);
+    ring_read(OFF_STATUS, status);
+    ring_read(OFF_SNAP_COUNT, count);
+    if (kind == 0) begin
+      if (count != count_before && count != count_before + 1)
+        fail($sformatf("%s: SNAP_COUNT went from %0d to %0d", label, count_before, count));
+      if (status[2] != (count == count_before))
+        fail($sformatf("%s: SNAP_COUNT %0d to %0d with STATUS %h", label, count_before, count, status));
+      if (count == count_before)
+        snapshots_discarded = snapshots_discarded + 1;
+      else
+        snapshots_completed = snapshots_completed + 1;
+    end else if (count != 32'd0 || status != 32'd0) begin
+      fail($sformatf("%s: SNAP_COUNT %0d and STATUS %h after a ring reset", label, count, status));
+    end
+    snap_count_expected = int'(count);
+  endtask
+
+  // Time of clk edge number index after the given time: rising edges for
+  // mode 1, falling edges for mode 0
+  function automatic real clk_edge_after(input real time_ns, input int index, input int mode);
+    real first;
+    first = (real'($rtoi((time_ns - 0.5 * clk_period_ns) / clk_period_ns)) + 1.0 + 0.5) * clk_period_ns;
+    return first + real'(index) * clk_period_ns - (mode == 0 ? 0.5 * clk_period_ns : 0.0);
+  endfunction
+
+  // One reset at its minimum length whose release is placed against the
+  // ring edge at which a configuration write is sampled: mode 0 at the
+  // falling clk edge of cycle index, mode 1 within 60 ps of the rising clk
+  // edge of cycle index, mode 2 within 60 ps of ring edge index / 2.
+  // Kind 0 is the core reset, 1 the ring reset, 2 both.
+  task automatic release_trial(input int kind, input int mode, input int index);
+    int  id;
+    real sample_ns;
+    real release_ns;
+    real low_ns;
+    real side_ns;
+
+    low_ns  = real'(core_reset_cycles) * clk_period_ns;
+    side_ns = index % 2 == 1 ? 0.06 : -0.06;
+    @(posedge ring_clk);
+    sample_ns = $realtime + 5.0 * RING_PERIOD_NS;
+    case (mode)
+      0:       release_ns = clk_edge_after(sample_ns, index, 0);
+      1:       release_ns = clk_edge_after(sample_ns, index, 1) + side_ns;
+      default: release_ns = sample_ns + real'(index / 2) * RING_PERIOD_NS + side_ns;
+    endcase
+
+    fork
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_post(1'b1, {WINDOW, OFF_THRESHOLD}, 32'($urandom_range(65535, 1)), id);
+      end
+      begin
+        #(release_ns - low_ns - $realtime);
+        if (kind != 1)
+          rst_n = 1'b0;
+        if (kind != 0)
+          ring_rst_n = 1'b0;
+        #(low_ns);
+        if (kind != 1)
+          rst_n = 1'b1;
+        if (kind != 0) begin
+          ring_rst_n          = 1'b1;
+          snap_count_expected = 0;
+        end
+      end
+    join
+    if (kind != 0)
+      ring_wait_ready();
+    await_reload($sformatf("reset %0d released in mode %0d at %0d", kind, mode, index));
+  endtask
+
+  // ================================================================
+  // Signature pair of the core configuration copy
+  // ================================================================
+
+  // Three targets a beam: slot 0 static and 0.1 bin off its seeds, slot 1
+  // moving at 40 bins on its seeds, slot 2 static and 0.45 bin off. With
+  // the reset values every return converges. With THRESHOLD 0xFFFF and
+  // MAX_PASSES 1, slot 0 converges in its one pass and slot 2 does not,
+  // and with the narrow Doppler limit slot 1 finds no partner. THRESHOLD
+  // 0 leaves every return unconverged.
+  localparam real SIGNATURE_NEAR = 0.1;
+  localparam real SIGNATURE_FAR  = 60.45;
+  localparam real SIGNATURE_MOVE = 40.0;
+
+  function automatic real signature_range(input int beam, input int slot);
+    real base = real'(bench_range_bins(beam));
+    case (slot)
+      0:       return base + SIGNATURE_NEAR;
+      1:       return base;
+      default: return base + SIGNATURE_FAR;
+    endcase
+  endfunction
+
+  function automatic real signature_tone(input int beam, input bit up, input int slot);
+    real velocity = slot == 1 ? SIGNATURE_MOVE : 0.0;
+    return up ? velocity - signature_range(beam, slot) : velocity + signature_range(beam, slot);
+  endfunction
+
+  function automatic int signature_amplitude(input int slot);
+    case (slot)
+      0:       return 600;
+      1:       return 450;
+      default: return 500;
+    endcase
+  endfunction
+
+  function automatic int nearest_bin(input real value);
+    return value >= 0.0 ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+  endfunction
+
+  function automatic logic [191:0] signature_sample(input bit up, input int n);
+    logic [191:0] word = '0;
+    for (int beam = 0; beam < beam_total; beam++) begin
+      real in_phase   = 0.0;
+      real quadrature = 0.0;
+      for (int slot = 0; slot < 3; slot++) begin
+        real angle = 2.0 * PI * signature_tone(beam, up, slot) * real'(n) / real'(SEGMENT)
+                     + bench_phase(beam, slot);
+        in_phase   = in_phase + real'(signature_amplitude(slot)) * $cos(angle);
+        quadrature = quadrature + real'(signature_amplitude(slot)) * $sin(angle);
+      end
+      word[24 * beam +: 24] = {lane_value(in_phase), lane_value(quadrature)};
+    end
+    return word;
+  endfunction
+
+  task automatic add_signature_pair(input longint start);
+    longint first;
+    int     word;
+    for (int segment = 0; segment < 2; segment++) begin
+      bit up = segment == 0;
+      first = start + (up ? 0 : SEGMENT * SAMPLE_SPACING);
+      for (int n = 0; n < SEGMENT; n++)
+        add_sample(first + longint'(SAMPLE_SPACING * n), up, signature_sample(up, n));
+      word = 0;
+      for (int beam = 0; beam < beam_total; beam++)
+        for (int slot = 0; slot < 3; slot++) begin
+          add_seed(first + (SEGMENT - 1) * SAMPLE_SPACING + 1 + word,
+                   seed_word(beam, up, slot, 3, nearest_bin(signature_tone(beam, up, slot))));
+          word = word + 1;
+        end
+    end
+  endtask
+
+  // Zero-bin estimate of one segment when the last pass ran offset bins
+  // from the tone, as alpha-max beta-min of 8 times the amplitude
+  function automatic real signature_zero_bin(input int beam, input int slot, input real offset);
+    real gain  = offset == 0.0 ? 1.0 : $sin(PI * offset) / (real'(SEGMENT) * $sin(PI * offset / real'(SEGMENT)));
+    real angle = bench_phase(beam, slot) + PI * offset * real'(SEGMENT - 1) / real'(SEGMENT);
+    real a     = $cos(angle) < 0.0 ? -$cos(angle) : $cos(angle);
+    real b     = $sin(angle) < 0.0 ? -$sin(angle) : $sin(angle);
+    real larger  = a > b ? a : b;
+    real smaller = a > b ? b : a;
+    return 8.0 * real'(signature_amplitude(slot)) * gain * (larger + smaller / 4.0);
+  endfunction
+
+  // Expected records: all three slots with the reset values, or only
+  // slot 0, estimated in one pass at its seeds
+  task automatic expect_signature_pair(input int tag, input bit all_slots);
+    bench_expected.delete();
+    for (int beam = 0; beam < beam_total; beam++)
+      for (int slot = 0; slot < (all_slots ? 3 : 1); slot++) begin
+        bench_record_t record;
+        real           up_offset;
+        real           down_offset;
+        up_offset   = all_slots ? 0.0 : signature_tone(beam, 1'b1, slot) - real'(nearest_bin(signature_tone(beam, 1'b1, slot)));
+        down_offset = all_slots ? 0.0 : signature_tone(beam, 1'b0, slot) - real'(nearest_bin(signature_tone(beam, 1'b0, slot)));
+        record.beam      = beam;
+        record.tag       = tag;
+        record.up_slot   = slot;
+        record.down_slot = slot;
+        record.range     = $rtoi(64.0 * signature_range(beam, slot) + 0.5);
+        record.velocity  = slot == 1 ? $rtoi(64.0 * SIGNATURE_MOVE) : 0;
+        record.intensity = $rtoi((signature_zero_bin(beam, slot, up_offset)
+                                  + signature_zero_bin(beam, slot, down_offset)) / 2.0);
+        record.found     = 1'b0;
+        bench_expected.push_back(record);
+      end
+  endtask
+
+  // Writes a configuration, interrupts its transfer with a reset of the
+  // given kind, then checks the core copy through the records and counters
+  // of one signature pair: the written set after a core reset alone, the
+  // reset values after a ring reset.
+  task automatic signature_trial(input int kind, input logic [31:0] threshold, input int delay,
+                                 input string label);
+    int          id;
+    int          mark;
+    longint      start;
+    logic [31:0] previous [LANES][8];
+    logic [31:0] records_before;
+    logic [31:0] unmatched_before;
+    bit          written;
+    int          tag;
+
+    written = kind == 0;
+    ring_write(OFF_RANGE_SCALE, SCALE_RESET);
+    ring_write(OFF_VELOCITY_SCALE, SCALE_RESET);
+    ring_write(OFF_THRESHOLD, threshold);
+    ring_write(OFF_MAX_PASSES, 32'd1);
+    ring_post(1'b1, {WINDOW, OFF_DOPPLER_LIMIT}, DOPPLER_NARROW, id);
+    wait (ring_sampled_id >= id);
+    repeat (delay) @(negedge clk);
+    if (kind != 1) begin
+      rst_n                = 1'b0;
+      core_release_edge    = clk_edges + core_reset_cycles;
+      core_release_pending = 1'b1;
+    end
+    if (kind != 0) begin
+      ring_rst_n = 1'b0;
+      repeat (core_reset_cycles) @(negedge clk);
+      ring_rst_n          = 1'b1;
+      snap_count_expected = 0;
+      ring_wait_ready();
+    end
+    wait (rst_n && core_since_release > CORE_ACCEPT_EDGE);
+    await_reload(label);
+    read_configuration();
+
+    // Counters are compared as increments, since a ring reset leaves them
+    take_snapshot({label, " before"});
+    previous         = snap_beam;
+    records_before   = snap_records;
+    unmatched_before = snap_unmatched;
+    tag              = int'(previous[0][REG_PAIRS]) % 4;
+
+    @(negedge clk);
+    start = clk_edges + 20;
+    clear_player();
+    add_signature_pair(start);
+    mark = received.size();
+    wait_records(label, mark + (written ? 1 : 3) * LANES, start + PAIR_SPAN + 15_000);
+    wait_cycles(2000);
+    expect_signature_pair(tag, !written);
+    check_bench_records(label, mark);
+    take_snapshot({label, " after"});
+    for (int beam = 0; beam < beam_total; beam++) begin
+      expect_counter(label, "PAIRS", beam, snap_beam[beam][REG_PAIRS] - previous[beam][REG_PAIRS], 1);
+      expect_counter(label, "DISCARDS", beam, snap_beam[beam][REG_DISCARDS] - previous[beam][REG_DISCARDS], 0);
+      expect_counter(label, "SEED_MISSES", beam, snap_beam[beam][REG_SEED_MISSES] - previous[beam][REG_SEED_MISSES], 0);
+      expect_counter(label, "DROPS", beam, snap_beam[beam][REG_DROPS] - previous[beam][REG_DROPS], 0);
+      expect_counter(label, "UNCONVERGED", beam, snap_beam[beam][REG_UNCONVERGED] - previous[beam][REG_UNCONVERGED],
+                     written ? 2 : 0);
+    end
+    if (snap_records - records_before != (written ? 1 : 3) * LANES)
+      fail($sformatf("%s: RECORDS rose by %0d, expected %0d", label, snap_records - records_before,
+                     (written ? 1 : 3) * LANES));
+    if (snap_unmatched - unmatched_before != (written ? 4 : 0) * LANES)
+      fail($sformatf("%s: UNMATCHED rose by %0d, expected %0d", label, snap_unmatched - unmatched_before,
+                     (written ? 4 : 0) * LANES));
+    check_cycle_figures(label);
+  endtask
+
   task automatic test_resets();
     longint      release_edge;
     longint      start;
@@ -1576,9 +1911,21 @@ module kolding_feu_tb;
     int          edge_number;
     bit          accepted;
 
-    // Random start, then both resets together at minimum length
+    // Random start: random samples, markers, seeds and pt_ready before any
+    // reset, then both resets together at minimum length
     ring_traffic_percent = 40;
-    repeat ($urandom_range(400, 40)) @(negedge clk);
+    ready_mode           = READY_RANDOM;
+    ready_percent        = 50;
+    clear_player();
+    start = 2 + $urandom_range(400, 40);
+    for (longint cycle = 2; cycle < start; cycle++) begin
+      if ($urandom_range(99, 0) < 60)
+        add_sample(cycle, 1'($urandom), {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom});
+      if ($urandom_range(99, 0) < 15)
+        add_seed(cycle, $urandom);
+    end
+    wait_until_cycle(start + 1);
+    ready_mode = READY_HIGH;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     repeat (core_reset_cycles) @(negedge clk);
@@ -1714,23 +2061,43 @@ module kolding_feu_tb;
       for (int kind = 0; kind < 3; kind++)
         sweep_trial(kind, delay);
 
-    // A narrow Doppler limit interrupted by a core reset still loads
-    ring_post(1'b1, {WINDOW, OFF_DOPPLER_LIMIT}, DOPPLER_NARROW, id_first);
-    wait (ring_sampled_id >= id_first);
-    repeat (15) @(negedge clk);
-    core_reset_now(core_reset_cycles);
-    wait (rst_n && core_since_release > CORE_ACCEPT_EDGE);
-    wait_status_idle("load after a core reset in a transfer", 200, seen_load);
-    read_configuration();
-    @(negedge clk);
-    start = clk_edges + 20;
-    add_bench_pair(start);
-    mark = received.size();
-    wait_records("pair after an interrupted transfer", mark + LANES, start + PAIR_SPAN + 15_000);
-    expect_bench_pair(0, 1'b1);
-    check_bench_records("pair after an interrupted transfer", mark);
-    take_snapshot("pair after an interrupted transfer");
-    check_bench_counters("pair after an interrupted transfer", 1, -1, LANES, 2 * LANES);
+    // Releases in each cycle of a transfer: the ring reset alone and both
+    // together within 60 ps of each clk edge, the core reset alone and both
+    // within 60 ps of each ring edge, and the core reset alone at the
+    // falling clk edge of the cycles that the sweep above leaves out
+    $display("[%0t ps] resets: releases in each cycle of a configuration transfer", $time);
+    for (int index = 0; index < sweep_end; index++) begin
+      release_trial(1, 1, index);
+      release_trial(2, 1, index);
+    end
+    for (int index = 0; index < 2 * sweep_end / int'(RING_PERIOD_NS / clk_period_ns); index++) begin
+      release_trial(0, 2, index);
+      release_trial(2, 2, index);
+    end
+    for (int index = 0; index < core_reset_cycles; index++)
+      release_trial(0, 0, index);
+
+    // Each reset in each cycle of a status snapshot, the ring reset alone
+    // and both together at every fourth cycle
+    $display("[%0t ps] resets: sweep over %0d cycles of a status snapshot", $time, sweep_end);
+    snapshots_completed = 0;
+    snapshots_discarded = 0;
+    for (int delay = 0; delay < sweep_end; delay++)
+      for (int kind = 0; kind < 3; kind++)
+        if (kind == 0 || delay % 4 == 0)
+          snapshot_trial(kind, delay);
+    $display("[%0t ps] resets: core resets in a snapshot: %0d completed, %0d discarded", $time,
+             snapshots_completed, snapshots_discarded);
+    if (snapshots_completed == 0 || snapshots_discarded == 0)
+      fail("resets: the snapshot sweep did not reach both outcomes of a core reset");
+    take_snapshot("snapshot after the sweep");
+
+    // Core copy of THRESHOLD, MAX_PASSES and DOPPLER_LIMIT after a reset in
+    // mid-transfer: the written set after a core reset, the reset values
+    // after a ring reset alone or both
+    signature_trial(0, 32'hFFFF, 15, "core reset in a transfer");
+    signature_trial(1, 32'd0, 35, "ring reset in a transfer");
+    signature_trial(2, 32'd0, 50, "both resets in a transfer");
   endtask
 
   // ================================================================
@@ -1958,6 +2325,31 @@ module kolding_feu_tb;
     wait_cycles(100);
     take_snapshot("marker burst");
     expect_discard_counters("marker burst", COUNTER_FULL);
+
+    // A pair at one sample every two cycles, so one idle cycle lies
+    // between samples where the 25-cycle spacing leaves an even number
+    reset_both();
+    wait_status_idle("load after reset", 200, seen_load);
+    @(negedge clk);
+    start           = clk_edges + 20;
+    watchdog_cycles = start + 4 * SEGMENT + 40_000;
+    mark            = received.size();
+    clear_player();
+    for (int segment = 0; segment < 2; segment++) begin
+      bit up = segment == 0;
+      for (int n = 0; n < SEGMENT; n++)
+        add_sample(start + 2 * (SEGMENT * segment + n), up, bench_sample(up, n));
+    end
+    for (int segment = 0; segment < 2; segment++)
+      for (int beam = 0; beam < beam_total; beam++)
+        for (int slot = 0; slot < 2; slot++)
+          insert_event(start + 2 * (SEGMENT * segment + SEGMENT - 1) + 1 + 2 * beam + slot, KIND_SEED,
+                       seed_word(beam, segment == 0, slot, 2, bench_bin(beam, segment == 0, slot)), 0);
+    wait_records("pair at two cycles a sample", mark + 2 * LANES, start + 4 * SEGMENT + 20_000);
+    expect_bench_pair(0, 1'b0);
+    check_bench_records("pair at two cycles a sample", mark);
+    take_snapshot("pair at two cycles a sample");
+    check_bench_counters("pair at two cycles a sample", 1, -1, 2 * LANES, 0);
   endtask
 
   // ================================================================
@@ -2120,6 +2512,8 @@ module kolding_feu_tb;
     core_fall_pending    = 1'b0;
     core_release_edge    = 0;
     core_release_pending = 1'b0;
+    ring_release_edge    = 0;
+    ring_release_pending = 1'b0;
     core_since_fall      = 0;
     core_since_release   = 0;
     core_reset_seen      = 1'b0;
@@ -2210,7 +2604,10 @@ module kolding_feu_tb;
       "resets":       active_test = TEST_RESETS;
       "backpressure": active_test = TEST_BACKPRESSURE;
       "ring":         active_test = TEST_RING;
-      "solver":       active_test = TEST_SOLVER;
+      "solver":       begin
+                        active_test = TEST_SOLVER;
+                        case_list   = '{"pairing"};
+                      end
       "reset_core":   case_list = '{"reset_core"};
       "errors":       case_list = '{"r6_errors", "r3_window", "saturation"};
       "r1":           case_list = '{"r1_offsets"};
