@@ -1,10 +1,17 @@
 # ------------------------------------------------------------------------
-# eco.tcl: threshold-voltage swaps on the routed top's setup paths
+# eco.tcl: flavour swaps and hold buffers on the routed top
 # ------------------------------------------------------------------------
 
 source flow/kolding_feu/corners.tcl
+source flow/kolding_feu/fences.tcl
 source flow/kolding_feu/arrivals.tcl
-set_thread_count 4
+# The router at the end of the stage takes the route stage's thread count
+# when make passes it
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+} else {
+    set_thread_count 4
+}
 
 read_db [stage_db route]
 read_spef -corner ss $build_dir/route/$design.spef
@@ -20,13 +27,16 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out   $build_dir/eco
 file mkdir $out
+set stage_start [clock seconds]
+
+# ------------------------------------------------------------------------
+# Flavour swaps
+# ------------------------------------------------------------------------
 
 # The cells of the three flavours have the same outline and the same pin
 # and obstruction shapes on every routing layer; only their implant layers
-# differ. A swap therefore leaves placement and wiring as they are, and the
-# stage runs no router. An ECO that adds or moves cells needs detailed
-# routing again, which stopped with DRT-1231 (a pin without an access point
-# on an untouched flop) in every attempt on run T10's database.
+# differ. A swap therefore leaves placement and wiring as they are.
+
 proc slacks {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -221,16 +231,311 @@ if {[dict size $before] != [llength [$block getInsts]]} {
     error "the ECO removed cells"
 }
 
-lassign [slacks "Extracted, after $swapped swaps"] setup_after hold_after
-if {$hold_after < 0 && $hold_after < $hold_before} {
-    error [format "the swaps broke hold: %.1f ps against %.1f ps before" $hold_after $hold_before]
+lassign [slacks "Extracted, after $swapped swaps"] setup_swapped hold_swapped
+if {$hold_swapped < 0 && $hold_swapped < $hold_before} {
+    error [format "the swaps broke hold: %.1f ps against %.1f ps before" $hold_swapped $hold_before]
 }
-if {$setup_after < 0 && $setup_after < $setup_before} {
-    error [format "the swaps broke setup: %.1f ps against %.1f ps before" $setup_after $setup_before]
+if {$setup_swapped < 0 && $setup_swapped < $setup_before} {
+    error [format "the swaps broke setup: %.1f ps against %.1f ps before" $setup_swapped $setup_before]
 }
+
+# ------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------
+
+# Endpoints still below the insertion margin at FF get a hold buffer of the
+# tree stage's kind in front of their data pin, worst first and at most
+# max_buffers of them, provided that the pin keeps the setup reserve. The
+# margin and the count can be set from the environment (ECO_HOLD_MARGIN,
+# ECO_MAX_BUFFERS); a margin of 0 leaves only real misses.
+set hold_cell   BUFx2_ASAP7_75t_R
+set hold_insert_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+set max_buffers [expr {[info exists ::env(ECO_MAX_BUFFERS)] ? $::env(ECO_MAX_BUFFERS) : 40}]
+
+# The path ends are read out first: a pin's slack property runs the search
+# again, which frees them.
+set candidates {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count [expr {4 * $max_buffers}] \
+                      -endpoint_path_count 1 -slack_max $hold_insert_margin -sort_by_slack] {
+    lappend candidates [list [get_property $path_end endpoint] [get_property $path_end slack]]
+}
+set targets {}
+foreach candidate $candidates {
+    lassign $candidate pin slack
+    if {[$pin is_top_level_port] || [llength $targets] >= $max_buffers} continue
+    set setup_slack [get_property $pin slack_max]
+    if {[string is double -strict $setup_slack] && $setup_slack < $setup_reserve} {
+        puts [format "Hold endpoint %s (%.1f ps) keeps no setup reserve (%.1f ps); left as it is" \
+            [get_full_name $pin] $slack $setup_slack]
+        continue
+    }
+    lappend targets [list [get_full_name $pin] $slack]
+}
+puts "Hold endpoints below $hold_insert_margin ps at FF for a buffer: [llength $targets]"
+
+if {[llength $targets] == 0} {
+    sta::redirect_file_begin $out/setup_after.rpt
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1
+    sta::redirect_file_end
+    write_db [stage_db eco]
+    puts [format "ECO stage without new cells: %d s" [expr {[clock seconds] - $stage_start}]]
+    return
+}
+
+sta::redirect_file_begin $out/hold_before.rpt
+report_checks -path_delay min -group_path_count [llength $targets] -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.25
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.10
+global_route -start_incremental
+
+set index 0
+set new_cells {}
+foreach target $targets {
+    lassign $target pin_name slack
+    set buffer_name eco_hold_$index
+    insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin_name] \
+        -buffer_name $buffer_name -net_name eco_hold_net_$index
+    # The buffer comes unplaced
+    set buffer NULL
+    foreach iterm [[[sta::sta_to_db_pin [get_pins $pin_name]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $hold_cell} {
+        error "no $hold_cell drives $pin_name after the insertion"
+    }
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    puts [format "Hold buffer %s in front of %s (%.1f ps)" [$buffer getName] $pin_name $slack]
+    incr index
+}
+
+# Only the new buffers move in legalisation
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+adopt_new_cells
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+
+# The new buffers and their nets must be the only change
+if {[llength [$block getInsts]] != [dict size $before] + [llength $new_cells]} {
+    error "the ECO added or removed other cells than its [llength $new_cells] hold buffers"
+}
+set changed_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+
+# ------------------------------------------------------------------------
+# Incremental routing
+# ------------------------------------------------------------------------
+
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+
+# Every other routed net is held as fixed wiring while the router runs, so
+# that only the nets of the new buffers are routed. On a routed database the
+# router's first three passes otherwise run incrementally over every window
+# of 7 gcells (3.99 um), at offsets of 0, -2 and -5 gcells, and take each
+# pin that a routed wire meets inside a window or on its edge. A pin whose
+# access points all lie on the other side of that edge stops the router
+# with DRT-1231 (run T10: u_ring_node/capture[920], whose wire met the SE
+# pin's M2 bar at x = 446.880 um, on the edge of window 112, with every
+# access point at 446.877 um or less). The first of those passes had also
+# covered under a fifth of its windows after 22 minutes at 2 threads.
+
+# The router rejects the guides of a special net (DRT-0218), so the held
+# nets lose theirs; the file written here keeps every net's guides. Their
+# pins' preferred access points are cleared too, or the router aborts
+# (signal 6) when it writes its result. It also deletes the wires of
+# special nets then, so each held wire is copied to a wire of its own
+# beforehand and attached to its net again afterwards.
+write_guides $out/$design.guide
+
+# The router sees a special net's special wiring only, so each held wire is
+# given to it as special wiring: segments at their width with their end
+# extensions, and vias. The decoder gives no patch rectangles here, so the
+# routing check after the router covers them.
+proc hold_as_special {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer NULL
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set layer [$decoder getLayer]
+            set width [$layer getWidth]
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set rule [$decoder getRule]
+            if {$rule ne "NULL" && [$rule getWidth] > 0} {
+                set width [$rule getWidth]
+            }
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            lassign $point x y
+            set ext [lindex $point 2]
+            if {$ext eq ""} {
+                set ext [expr {$width / 2}]
+            }
+            if {[llength $last]} {
+                lassign $last lx ly lext
+                set half [expr {$width / 2}]
+                if {$ly == $y && $lx != $x} {
+                    if {$lx < $x} {
+                        set box [list [expr {$lx - $lext}] [expr {$y - $half}] [expr {$x + $ext}] [expr {$y + $half}]]
+                    } else {
+                        set box [list [expr {$x - $ext}] [expr {$y - $half}] [expr {$lx + $lext}] [expr {$y + $half}]]
+                    }
+                    odb::dbSBox_create $swire $layer {*}$box NONE
+                } elseif {$lx == $x && $ly != $y} {
+                    if {$ly < $y} {
+                        set box [list [expr {$x - $half}] [expr {$ly - $lext}] [expr {$x + $half}] [expr {$y + $ext}]]
+                    } else {
+                        set box [list [expr {$x - $half}] [expr {$y - $ext}] [expr {$x + $half}] [expr {$ly + $lext}]]
+                    }
+                    odb::dbSBox_create $swire $layer {*}$box NONE
+                }
+            }
+            set last [list $x $y $ext]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if {[llength $last]} {
+                odb::dbSBox_create $swire $via [lindex $last 0] [lindex $last 1] NONE
+            }
+            set upper [$via getTopLayer]
+            set layer [expr {$layer eq $upper ? [$via getBottomLayer] : $upper}]
+            set width [$layer getWidth]
+            if {[llength $last]} {
+                lset last 2 [expr {$width / 2}]
+            }
+        }
+    }
+    return $swire
+}
+
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        $net setSpecial
+        set swire [hold_as_special $net]
+        odb::dbWire_destroy [$net getWire]
+        $net clearGuides
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
+        lappend held [list $net $copy $swire]
+    }
+}
+puts "Nets routed again: [dict size $changed_nets]; routed nets held as fixed wiring: [llength $held]"
+
+set route_start [clock seconds]
+detailed_route -output_drc $out/route_drc.rpt -verbose 1 -droute_end_iter 10
+puts [format "Detailed routing of the ECO: %d s" [expr {[clock seconds] - $route_start}]]
+flush stdout
+foreach pair $held {
+    lassign $pair net copy swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $copy attach $net
+}
+
+set violations [drt::detailed_route_num_drvs]
+puts "Router violations after the ECO: $violations"
+flush stdout
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "Antenna violations after the ECO: $antennas"
+
+write_db [stage_db eco]
+
+# ------------------------------------------------------------------------
+# Timing after the ECO
+# ------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/$design.spef
+file delete $design.totCap
+read_spef -corner ss $out/$design.spef
+read_spef -corner ff $out/$design.spef
+
+lassign [slacks "Extracted, after $swapped swaps and [llength $new_cells] hold buffers"] setup_after hold_after
 sta::redirect_file_begin $out/setup_after.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
+sta::redirect_file_begin $out/hold_after.rpt
+report_checks -path_delay min -group_path_count [llength $targets] -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
+foreach target $targets {
+    lassign $target pin_name slack
+    puts [format "Hold at %s: %.1f ps before, %.1f ps after" $pin_name $slack \
+        [get_property [get_pins $pin_name] slack_min]]
+}
 
-write_db [stage_db eco]
+# The router judged its new wires against the held ones only. The whole
+# neighbourhood of the new nets, held wiring included, is checked again.
+set left Inf; set bottom Inf; set right -Inf; set top -Inf
+dict for {name net} $changed_nets {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set left   [expr {min($left,   [$box xMin])}]
+        set bottom [expr {min($bottom, [$box yMin])}]
+        set right  [expr {max($right,  [$box xMax])}]
+        set top    [expr {max($top,    [$box yMax])}]
+    }
+}
+set reach [ord::microns_to_dbu 5.0]
+set check_start [clock seconds]
+drt::check_drc -output_file $out/drc_check.rpt \
+    -box [list [expr {$left - $reach}] [expr {$bottom - $reach}] [expr {$right + $reach}] [expr {$top + $reach}]]
+set channel [open $out/drc_check.rpt]
+set check_violations [regexp -all {violation type} [read $channel]]
+close $channel
+puts [format "Routing check around the new nets: %d violations (%d s)" $check_violations [expr {[clock seconds] - $check_start}]]
+puts [format "ECO stage: %d s" [expr {[clock seconds] - $stage_start}]]
+
+if {$violations > 0 || $check_violations > 0} {
+    error "the ECO's routing left $violations router violations and $check_violations in the check"
+}
+if {$hold_after < $hold_swapped && $hold_after < $hold_insert_margin} {
+    error [format "the hold buffers left hold worse: %.1f ps against %.1f ps after the swaps" $hold_after $hold_swapped]
+}
+if {$setup_after < $setup_swapped && $setup_after < $margin} {
+    error [format "the hold buffers broke setup: %.1f ps against %.1f ps after the swaps" $setup_after $setup_swapped]
+}
