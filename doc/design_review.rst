@@ -97,12 +97,12 @@ Runs marked planned belong to the physical design and have not been made yet.
 |      |        | about 14 ps at FF while both       |                                    | FF, open); run T4    |
 |      |        | levels pass alone.                 |                                    |                      |
 +------+--------+------------------------------------+------------------------------------+----------------------+
-| R12  | medium | A 25 fF SRAM clock pin hung on a   | SRAM clock pins are sinks of the   | flat clock arrival   |
-|      |        | flop leaf after the tree adds      | same tree, each on its own leaf    | report at every SRAM |
-|      |        | about 42 ps to that leaf, more     | buffer, within 10 ps of the flops' | clock pin, runs P3,  |
-|      |        | than the partition skew budget,    | mean.                              | P5                   |
-|      |        | and brings hold buffers on 296     |                                    |                      |
-|      |        | SRAM inputs.                       |                                    |                      |
+| R12  | medium | A 25 fF SRAM clock pin hung on a   | SRAM clock pins are sinks of the   | partition clock      |
+|      |        | flop leaf after the tree adds      | same tree, each on its own leaf    | report, run P9:      |
+|      |        | about 42 ps to that leaf, more     | buffer, within 10 ps of the flops' | -2.4 to +0.7 ps at   |
+|      |        | than the partition skew budget,    | mean. The buffers are sized again  | SS, -4.4 to +2.9 ps  |
+|      |        | and brings hold buffers on 296     | on extracted parasitics at SS and  | at FF (P8: -12.0 to  |
+|      |        | SRAM inputs.                       | FF in the ECO stage.               | +6.3 ps at SS)       |
 +------+--------+------------------------------------+------------------------------------+----------------------+
 | L1   | low    | scan_en held constant in both      | scan_en is timed as an input in    | sign-off timing in   |
 |      |        | modes is never timed.              | shift.                             | mode shift (planned) |

@@ -118,3 +118,41 @@ Folder            Contents
                   this flow
 ``runs/``         run table, run records and layout pictures
 ================  ===========================================================================
+
+6  Known weaknesses
+===================
+
+The weaknesses of the design and its flow that are known and not mended are
+listed below. The bench's own gaps are in the verification document,
+section 3.
+
+- A seed one to two bins from its tone converges on a sidelobe in 29% of
+  starts (specification, section 5.9). The design relies on seeds within
+  half a bin.
+- In the placed partition the capture logic lies between the SRAM stacks,
+  not along the north edge as planned.
+- The top's station delay chains are cells, whose delay changes by 1.74
+  times or more from SS to FF, while the partition's tree to its port
+  flops changes by 1.40 to 1.47 times because much of it is wire. The
+  chains are therefore tuned for the middle of their SS and FF offsets
+  (run T16), and no cell choice can take both to zero.
+- Most of the top's hold buffers mend scan shift paths inside the central
+  section (4,114 of 7,362 drive a scan input there on T15H), whose gated
+  and free branches the stock tree builder balances only coarsely.
+- Scan shift is simulated without cell delays and with ``scan_en``
+  constant, so the capture cycle and hold on the chains are left to static
+  timing.
+- The ring node forwards ``ring_in_write`` on idle words, so
+  ``ring_out_write`` is known only when the neighbour drives it on idle
+  words too. The four-state run drives it.
+- Flat timing reads each SPEF once, the top's first. Reading the top's
+  again drops the partition side of every boundary net.
+- The flat own check counts the port delays from the mean clock arrival of
+  both levels' registers, while the sign-off command counts them over the
+  top's registers alone, so the flat check reads port paths about 5.6 ps
+  below the command (record ``setup_reading``). The ECO stage still times
+  both corners in one session and reads port paths 5.6 ps low as well.
+- The top's ECO stage routes new cells with every other net held as
+  special wiring and checks only the neighbourhood of the new nets
+  (record ``eco_insert``). The partition's ECO stage routes the whole
+  partition again, which takes 20 minutes.

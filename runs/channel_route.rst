@@ -335,3 +335,77 @@ utilization     52.5%
 ==============  ===========
 
 The top of run T10 is built on P8's views.
+
+Run P9: core for 54%, SRAM clocks on extracted parasitics
+---------------------------------------------------------
+
+P8 routed at 52.5% of a core sized for 4% of growth from the scan netlist,
+and grew by 1.1% (5,479.7 to 5,540.4 um2). P9 sizes the core for 1% of
+growth and rounds both sides down, so the routed partition cannot fall
+below 54%: the core is 88.128 x 174.960 um (15,418.9 um2) and the die
+90.288 x 177.120 um (15,991.8 um2, the goal is 16,200 um2). The SRAM stacks
+and the pin order are as before. CI's floorplan check now takes a placed
+share of 53.3% to 56.0% (53.8% on P9's global placement).
+
+The SRAM clock pins of P8 lay -12.0 to +6.3 ps from the flops' mean, having
+been balanced within 2.4 ps on placement estimates. The shift between the
+estimate and the extraction differs from net to net: on P8's routed
+database it was -9.6, -4.4, -2.1 and +7.1 ps at the four pins, larger than
+the plan's 10 ps window leaves, so no estimate-time balance can hold. The
+ECO stage therefore sizes each SRAM clock buffer again on the extracted
+parasitics of the routed partition (``flow/feu_channel/sram_clock.tcl``), by
+size and flavour, for the smallest offset at SS and FF together. On P9
+(``eco/sram_clock.rpt``):
+
+=========  ============  ============  ===============  ===============
+SRAM       before        after         SS (ps)          FF (ps)
+=========  ============  ============  ===============  ===============
+u_bank_0   BUFx4 SLVT    BUFx4 SLVT    +1.1             -1.1
+u_bank_1   BUFx8 SLVT    BUFx8 SLVT    -0.6             +3.1
+u_bank_2   BUFx5 SLVT    BUFx4 SLVT    -9.1 to -0.6     -8.9 to -4.4
+u_bank_3   BUFx12f SLVT  BUFx8 LVT     -13.3 to -1.2    -3.7 to +2.6
+=========  ============  ============  ===============  ===============
+
+The ECO's routing took four attempts. The first counted every cell as
+changed through a variable that the sizing script overwrote, and was
+stopped. The second routed the 13 changed nets and those of the 338 cells
+beside them, and stopped with DRT-1231 on ``u_sequencer/set_bin[92]``'s
+scan input, a net that the ECO did not touch. Restarted in the same
+session, the router left 103 violations after 64 iterations. The third
+held every other net as a special net, which crashed the router (signal
+11) and, with the held pins' access points cleared, took the wires off all
+46,104 held nets. The stage now routes every net again from the global
+route's guides after its repairs, which took 20 minutes and ended with 0
+violations.
+
+Extracted (``final/clock_arrival.rpt``), the flops lie at 157.0 to 194.3 ps
+at SS (mean 178.9 ps) and the SRAM pins at 176.5 to 179.6 ps, -2.4 to
++0.7 ps from the mean. At FF they lie -4.4 to +2.9 ps from the flops' mean
+of 121.0 ps. The north and south port flops average 172.9 and 165.6 ps at
+SS and 117.4 and 119.4 ps at FF.
+
+The full sign-off run (``signoff run signoff/feu_channel.toml -j 6
+--record``, 22 minutes) gave SIGNOFF PASS with 27 checks passed:
+
+==============  ===========  ===========
+Figure          P8           P9
+==============  ===========  ===========
+setup, SS       +16.6 ps     +10.2 ps
+hold, worst     +6.3 ps      +4.2 ps (FF)
+clock latency   220.9 ps     230.9 ps
+clock skew      29.8 ps      36.8 ps
+port skew       18.3 ps      21.6 ps
+clock slew      50.5 ps      44.3 ps
+IR drop         0.41%        0.33%
+power           28.4 mW      28.6 mW
+utilization     52.5%        54.76%
+die area        16,617 um2   15,992 um2
+placed cells    45,393       45,801
+==============  ===========  ===========
+
+The own check ``channel_utilization`` reads 54.76% and passes. The top of
+run T16 was placed and routed on the views of P9's second ECO attempt,
+whose routing had 103 violations. Its LEF is the same as the final one,
+and its Liberty differs from the final views by at most 5.7 ps at SS,
+2.5 ps at FF and 3.6 ps at TT in any table entry; its port-flop arrivals
+differ by at most 0.5 ps. The top's sign-off reads the final views.

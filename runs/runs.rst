@@ -71,6 +71,22 @@ T15   kolding_feu  GDS, sign-off    frozen, on P8 views, cut   +19.3      0     
                                                                                                                   pins); stale rows
 T15H  kolding_feu  GDS, sign-off    T15 routed, ECO with hold  +19.3      0            +2.1     0         1       SIGNOFF OPEN:         top_route,
                                     swaps                                                                         mutants, ir (tool)    top_signoff
+T15B  kolding_feu  ECO              T15H routed, 8 hold        +13.6      0            +2.9     0         0       8 buffers routed in   eco_insert
+                                    buffers added                                                                 13 min, ECO reading
+B1    both         bench            frozen, nine gaps closed   n/a        n/a          n/a      n/a       n/a     ten runs, 35.8 s      verification
+B2    both         bench            as B1                      n/a        n/a          n/a      n/a       n/a     ten runs, 35.2 s      verification
+M2    kolding_feu  mutants          B1 bench                   n/a        n/a          n/a      n/a       n/a     24 of 30, 19 of 20    top_mutants
+M3    kolding_feu  mutants          proof patience 64          n/a        n/a          n/a      n/a       n/a     24 of 30, same        top_mutants
+                                                                                                                  survivors
+M4    kolding_feu  mutants          four modules kept,         n/a        n/a          n/a      n/a       n/a     23 of 30, probe only  top_mutants
+                                    probe
+M5    kolding_feu  mutants          B2 bench                   n/a        n/a          n/a      n/a       n/a     24 of 30, 19 of 20    top_mutants
+P9    feu_channel  GDS, sign-off    frozen, core for 54%,      +10.2      0            +4.2     0         0       54.76% utilization,   channel_route
+                                    SRAM clocks sized at ECO                                                      15,992 um2, SIGNOFF
+                                                                                                                  PASS
+T16   kolding_feu  global route     frozen, on P9 views,       n/a        n/a          n/a      0         n/a     185,537 um2; routing  top_route
+                                    smaller strip, SLVT                                                           in progress
+                                    chains at SS and FF
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
