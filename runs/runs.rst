@@ -8,7 +8,7 @@ Overflow is that of global placement up to T3 and of global routing from P3
 on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
-sign-off command recorded (``--record``) for the last run of each level made with it, P8
+sign-off command recorded (``--record``) for the last run of each level made with it, P9
 and T15H.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
