@@ -1537,20 +1537,8 @@ module kolding_feu_tb;
       fail($sformatf("%s: RECORDS/UNMATCHED shadows read %0d/%0d", label, snap_records, snap_unmatched));
   endtask
 
-  // One reset during a configuration transfer: 0 core, 1 ring, 2 both
-  task automatic sweep_trial(input int kind, input int delay);
-    int          id;
-    logic [31:0] value;
-    logic [31:0] status;
-    bit          seen_load;
-    int          polls;
-
-    value = 32'($urandom_range(65535, 1));
-    ring_post(1'b1, {WINDOW, OFF_THRESHOLD}, value, id);
-    wait (ring_sampled_id >= id);
-    @(negedge clk);
-    repeat (delay) @(negedge clk);
-
+  // Core reset (kind 0), ring reset (1) or both (2), at the minimum length
+  task automatic apply_reset(input int kind);
     if (kind != 1) begin
       rst_n                = 1'b0;
       core_release_edge    = clk_edges + core_reset_cycles;
@@ -1563,21 +1551,23 @@ module kolding_feu_tb;
       snap_count_expected = 0;
       ring_wait_ready();
     end
+  endtask
+
+  // One reset during a configuration transfer: 0 core, 1 ring, 2 both
+  task automatic sweep_trial(input int kind, input int delay);
+    int          id;
+    logic [31:0] value;
+
+    value = 32'($urandom_range(65535, 1));
+    ring_post(1'b1, {WINDOW, OFF_THRESHOLD}, value, id);
+    wait (ring_sampled_id >= id);
+    @(negedge clk);
+    repeat (delay) @(negedge clk);
+
+    apply_reset(kind);
 
     // The ring end must show a load after either reset
-    seen_load = 1'b0;
-    polls     = 0;
-    do begin
-      ring_read(OFF_STATUS, status);
-      if (status[1])
-        seen_load = 1'b1;
-      polls = polls + 1;
-    end while ((status[1:0] != 2'b00 || !rst_n || core_since_release < CORE_ACCEPT_EDGE) && polls < 200);
-    if (status[1:0] != 2'b00)
-      fail($sformatf("reset %0d at %0d cycles into a transfer: STATUS stays %h", kind, delay, status));
-    if (!seen_load)
-      fail($sformatf("reset %0d at %0d cycles into a transfer: no configuration load followed", kind, delay));
-    ring_read(OFF_THRESHOLD, status);
+    await_reload($sformatf("reset %0d at %0d cycles into a transfer", kind, delay));
   endtask
 
   // Polls STATUS after a reset until a load has followed it and the
@@ -1620,18 +1610,7 @@ module kolding_feu_tb;
     wait (ring_sampled_id >= id);
     @(negedge clk);
     repeat (delay) @(negedge clk);
-    if (kind != 1) begin
-      rst_n                = 1'b0;
-      core_release_edge    = clk_edges + core_reset_cycles;
-      core_release_pending = 1'b1;
-    end
-    if (kind != 0) begin
-      ring_rst_n = 1'b0;
-      repeat (core_reset_cycles) @(negedge clk);
-      ring_rst_n          = 1'b1;
-      snap_count_expected = 0;
-      ring_wait_ready();
-    end
+    apply_reset(kind);
     wait (rst_n && core_since_release > CORE_ACCEPT_EDGE);
     do
       ring_read(OFF_STATUS, status);
@@ -1842,18 +1821,7 @@ module kolding_feu_tb;
     ring_post(1'b1, {WINDOW, OFF_DOPPLER_LIMIT}, DOPPLER_NARROW, id);
     wait (ring_sampled_id >= id);
     repeat (delay) @(negedge clk);
-    if (kind != 1) begin
-      rst_n                = 1'b0;
-      core_release_edge    = clk_edges + core_reset_cycles;
-      core_release_pending = 1'b1;
-    end
-    if (kind != 0) begin
-      ring_rst_n = 1'b0;
-      repeat (core_reset_cycles) @(negedge clk);
-      ring_rst_n          = 1'b1;
-      snap_count_expected = 0;
-      ring_wait_ready();
-    end
+    apply_reset(kind);
     wait (rst_n && core_since_release > CORE_ACCEPT_EDGE);
     await_reload(label);
     read_configuration();

@@ -288,13 +288,7 @@ report_checks -path_delay min -group_path_count [llength $targets] -endpoint_pat
     -fields {slew cap fanout} -digits 1
 sta::redirect_file_end
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.10
+set_global_route_layers
 global_route -start_incremental
 
 set index 0
@@ -486,12 +480,7 @@ write_db [stage_db eco]
 # Timing after the ECO
 # ------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-file delete $design.totCap
-read_spef -corner ss $out/$design.spef
-read_spef -corner ff $out/$design.spef
+extract_stage $out/$design.spef
 
 lassign [slacks "Extracted, after $swapped swaps and [llength $new_cells] hold buffers"] setup_after hold_after
 sta::redirect_file_begin $out/setup_after.rpt

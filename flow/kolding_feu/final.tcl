@@ -57,14 +57,7 @@ write_verilog -remove_cells $physical_only $out/$design.v
 # Parasitics
 # ------------------------------------------------------------------------
 
-# ASAP7 has one RC set, used for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/$design.spef
-file delete $design.totCap
-
-read_spef -corner ss $out/$design.spef
-read_spef -corner ff $out/$design.spef
+extract_stage $out/$design.spef
 
 write_clock_report $out/clock_arrival.rpt [clock_groups] \
     [read_port_latency $::env(CHANNEL_ARRIVAL) $placeholder_latency] extraction

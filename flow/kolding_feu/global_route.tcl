@@ -28,23 +28,7 @@ set_max_fanout 32 [current_design]
 # Global routing
 # ------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# At the platform's flat 0.25 the first global route of run T4 overflowed
-# only on the horizontal layers, in a south band of 13.2 um; the band is now
-# 27.0 um. With M4 at 0.10 and M6 at 0.05, run T8 routed globally without
-# overflow but put 79% of its wire on M2 to M4 and under 2% on M7, and its
-# first detailed-routing iteration left 26,933 violations, 94% of them on M1
-# to M4. M2 and M3, whose rules are the densest and which the cell pins
-# need, therefore keep less of their tracks, and the long band routes go up:
-# on T8's tree, these values cut the demand on M2 by a third and nearly
-# tripled it on M7, with no overflow and +5.5 ps of setup before repair.
-set_global_routing_layer_adjustment M2 0.55
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.25
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.10
+set_global_route_layers
 
 pin_access
 
