@@ -27,7 +27,15 @@ Run    Level        Result
 P8     feu_channel  routed to GDS, SIGNOFF PASS
 T15H   kolding_feu  routed to GDS on P8's views, ECO by flavour swaps,
                     SIGNOFF OPEN (mutants, IR drop)
+P9     feu_channel  routed to GDS on the 54% outline, SIGNOFF PASS
+T16    kolding_feu  on P9's views, 853.632 x 217.350 um, routed globally;
+                    not yet routed in detail
 =====  ===========  ==========================================================
+
+The hand-off figures below are those of T15H on P8, the last block routed
+to GDS. P9 replaces P8 (a 90.288 x 177.120 um die in place of 91.584 x
+181.440 um, with the same pin order), and T16's views will replace T15H's
+once it is routed.
 
 2  Hand-off views
 =================

@@ -799,5 +799,77 @@ The worst setup path is the same in every reading, ``pt_ready`` into
 ``u_point_fifo/pt_data[47]``, but the readings differ: +13.7 ps in the ECO
 stage and in the flat own check, +30.4 ps in the final stage's report and
 +19.3 ps in the sign-off command's run on T15. On T13 the final stage read
-5.1 ps above the command; the larger spread here was not traced. In the
+5.1 ps above the command. The cause, the port delays' reference register,
+was traced later (record ``setup_reading``). In the
 final stage hold is +2.1 ps at FF in both modes, and setup is unchanged.
+
+Run T16: the top on P9's views, stations tuned at SS and FF
+------------------------------------------------------------
+
+T16 builds the top on the views of P9 (``build/kolding_feu_t16``, flow of
+commit ``dee51e7``). The strip follows the smaller partition: 853.632 x
+217.350 um (185,537 um2 against the goal of 187,500 um2), with channels of
+10.032 um and bands of 27.000 and 13.230 um. The partition's views are
+those of P9's second ECO attempt (``build/feu_channel_p9e1``), whose
+Liberty differs from P9's final views by at most 5.7 ps in any entry
+(record ``channel_route``).
+
+On T15H the north stations lay 25 to 33 ps before their targets at FF,
+extracted, while they were within 10 ps at SS. The chains were LVT BUFx2
+cells, whose delay changes by 1.88 times from SS to FF, and the
+partition's path from its clk pin to the port flops changes by only 1.40
+times (P8; 1.47 on P9), since much of it is wire. No cell tracks it (five
+BUFx2 in a row: 1.74 times in SLVT, 2.07 in RVT). The chains and the
+station trees are therefore SLVT now, and each chain is tuned for the
+middle of its SS and FF offsets, the central section's against the
+stations' mean arrival as the clock plan states its window. A trial of the
+new tuning on T15's placement put the north stations at +10 to +14 ps at
+SS and -10.5 to -13.5 ps at FF, against -2 to -3 ps and -27 to -29.5 ps
+before; the central section then sat at +20.1 ps and -16.8 ps against the
+stations' targets, which led to the stations' mean as its target. On T16's
+placement (``cts/cts.log``) every chain lies within 10 ps at both corners:
+
+==================  ================  ================
+Chains              SS (ps)           FF (ps)
+==================  ================  ================
+north, 8 buffers    +6.6 to +9.3      -8.5 to -6.6
+south, 1 buffer     +2.0 to +6.7      -6.5 to -3.2
+central, 3 buffers  +9.7              -9.5
+==================  ================  ================
+
+The central section lies +9.5 ps from the stations' mean at SS and
+-10.0 ps at FF on placement estimates (``cts/clock_arrival.rpt``).
+
+A keep-out over the central section's M5 straps, meant to move the entry
+clocks' roots and the hold buffers beside them out of the column where
+T10 to T15 left their last router violations, was tried on T15's
+placement and taken out again: the detailed placer does not move a cell
+that already stands under a new blockage, and 3,133 cells failed the
+placement check.
+
+The global route (``route/global_route.log``, 85 minutes at 4 threads)
+ended without overflow, with setup +7.8 ps and hold -14.0 ps at FF on
+global-route parasitics, which overstate the clock nets (record of T13).
+The worst hold path is a scan input between two of the pair solver's
+gated entry registers. The hold buffers compare with T15's at the same
+stage as follows. The totals are those of the own check
+``hold_buffer_area_top`` on each global-route database; the split by place
+and first load counts the 7,330 and 7,428 of them that carry a top-level
+``holdN`` name.
+
+=============================  ============  ============
+Hold buffers                   T15           T16
+=============================  ============  ============
+north band                     1,746         1,665
+south band                     187           148
+central section                5,397         5,615
+of them, on central scan in    4,114         4,472
+total, own check               7,362         7,683
+share of the cell area         7.46%         7.72%
+=============================  ============  ============
+
+The stations' tuning took 81 buffers out of the north band and 39 out of
+the south band, but the central section's scan shift paths, whose gated
+and free branches the stock tree builder balances only coarsely, take most
+of the buffers and took 218 more. Detailed routing of T16 was started but
+not finished in this session, so T16 has no extracted figure yet.
