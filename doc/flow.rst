@@ -150,8 +150,8 @@ section 3.
 - The flat own check counts the port delays from the mean clock arrival of
   both levels' registers, while the sign-off command counts them over the
   top's registers alone, so the flat check reads port paths about 5.6 ps
-  below the command (record ``setup_reading``). The ECO stage still times
-  both corners in one session and reads port paths 5.6 ps low as well.
+  below the command (record ``setup_reading``). The ECO stage's hold work,
+  on both corners, reads its setup reserve 5.6 ps low in the same way.
 - The top's ECO stage routes new cells with every other net held as
   special wiring and checks only the neighbourhood of the new nets
   (record ``eco_insert``). The partition's ECO stage routes the whole

@@ -102,17 +102,15 @@ kept to compare with.
 Not changed or not run
 ----------------------
 
-The ECO stage still reads SS and FF in one session and stays 5.6 ps below
-the command on port paths such as this one. A session on T15H's routed
-database with SS alone, the SPEF read before and after the SDC, reads
-+19.3 ps, the command's figure. The stage therefore needs SS alone for its
-setup swaps and their figures, and both corners for its hold work, whose
-25 ps setup reserve is then read with the shared register. After its own
-extraction it must read the new SPEF, the SDC and the SPEF again, or the
-register stays the one chosen on the routed database's parasitics. The flat
-check's port delays count from the mean over the registers of both levels,
-not of the top alone, and keep that difference. Neither script was changed
-here.
+The ECO stage now chooses its faster swaps (setup paths and slew drivers)
+in a session of SS alone, with the SPEF read before and after the SDC, and
+then runs itself again on both corners with those swaps for the hold work,
+whose 25 ps setup reserve is read with the shared register and so about
+5.6 ps low, on the safe side. Rerun on a copy of T15H's routed database
+(``build/eco_test``), the first session reads setup +19.3 ps, the command's
+figure, and swaps nothing faster; the second reads +13.7 ps and makes the
+same 29 hold swaps as T15H, ending at hold +2.1 ps. The flat check's port
+delays still count from the mean over the registers of both levels, not of
+the top alone, and keep that difference.
 
-The ECO stage and the final stage's fill, extraction and clock report were
-not rerun. The command also times TT, which the flow's reports do not.
+The final stage's fill, extraction and clock report were not rerun. The command also times TT, which the flow's reports do not.

@@ -2,6 +2,15 @@
 # eco.tcl: flavour swaps and hold buffers on the routed top
 # ------------------------------------------------------------------------
 
+# The faster swaps are chosen in a session of the slow corner alone, whose
+# reading of port paths equals the sign-off command's. With both corners
+# loaded the SDC counts the port delays from another register, and port
+# paths read 5.6 ps low (record setup_reading). The session then runs the
+# stage again on both corners with its swaps, for the hold work.
+set choosing [expr {![info exists ::env(ECO_SWAPS)]}]
+if {$choosing} {
+    set session_corners ss
+}
 source flow/kolding_feu/corners.tcl
 source flow/kolding_feu/fences.tcl
 source flow/kolding_feu/arrivals.tcl
@@ -13,9 +22,12 @@ if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count 4
 }
 
+# The parasitics are read before the SDC, whose port delays count from
+# extracted arrivals, and again after it, as in the sign-off command
 read_db [stage_db route]
-read_spef -corner ss $build_dir/route/$design.spef
-read_spef -corner ff $build_dir/route/$design.spef
+foreach corner $session_corners {
+    read_spef -corner $corner $build_dir/route/$design.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/kolding_feu_func.sdc
 set_dont_use $dont_use
@@ -23,6 +35,9 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 set_propagated_clock [all_clocks]
+foreach corner $session_corners {
+    read_spef -corner $corner $build_dir/route/$design.spef
+}
 
 set block [ord::get_db_block]
 set out   $build_dir/eco
@@ -46,10 +61,12 @@ proc slacks {label} {
 }
 
 lassign [slacks "Extracted, before the ECO"] setup_before hold_before
-sta::redirect_file_begin $out/setup_before.rpt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1
-sta::redirect_file_end
+if {$choosing} {
+    sta::redirect_file_begin $out/setup_before.rpt
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 1
+    sta::redirect_file_end
+}
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -61,9 +78,8 @@ foreach inst [$block getInsts] {
 # router's callback, which has no route loaded on a routed database), so
 # the swaps are made on the database directly. Each round takes the
 # endpoints below the margin, worst first, and swaps every data-path cell
-# of their worst paths one flavour faster (R to L, L to SL). The margin
-# covers the difference between this session's slack and sign-off's,
-# 5.1 ps on run T13 (-11.6 ps in the final stage, -16.7 ps there).
+# of their worst paths one flavour faster (R to L, L to SL), with 10 ps
+# of margin.
 set margin 10.0
 set faster {R L L SL}
 set db [ord::get_db]
@@ -89,20 +105,6 @@ proc swap_faster {inst} {
     return [swap_flavour $inst $::faster]
 }
 
-for {set round 0} {$round < 6} {incr round} {
-    set changed 0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                          -slack_max $margin -sort_by_slack] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-            incr changed [swap_faster [sta::sta_to_db_inst [$pin instance]]]
-        }
-    }
-    puts "Swap round $round: $changed cells one flavour faster"
-    if {!$changed} break
-}
-
 # A faster flavour also drives a sharper edge. The driver of each pin over
 # its slew limit at SS is swapped one flavour faster, in rounds, which
 # cures the smaller misses; the rest stand in the reports.
@@ -119,36 +121,73 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
-set violators [slew_violators]
-puts "Pins over the slew limit before the swaps: [llength $violators]"
-for {set round 0} {$round < 3 && [llength $violators]} {incr round} {
-    set changed 0
-    set drivers [dict create]
-    foreach name $violators {
-        set iterm [$block findITerm $name]
-        if {$iterm eq "NULL"} {
-            # The database keeps bus brackets in names escaped
-            set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
-        }
-        if {$iterm eq "NULL"} {
-            puts "Slew violator $name is no cell pin; left as it is"
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                dict set drivers [[$other getInst] getName] [$other getInst]
+if {$choosing} {
+    for {set round 0} {$round < 6} {incr round} {
+        set changed 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                              -slack_max $margin -sort_by_slack] {
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+                incr changed [swap_faster [sta::sta_to_db_inst [$pin instance]]]
             }
         }
+        puts "Swap round $round: $changed cells one flavour faster"
+        if {!$changed} break
     }
-    dict for {name inst} $drivers {
-        incr changed [swap_faster $inst]
-    }
+
     set violators [slew_violators]
-    puts "Slew round $round: $changed drivers one flavour faster, [llength $violators] pins over the limit"
-    if {!$changed} break
+    puts "Pins over the slew limit before the swaps: [llength $violators]"
+    for {set round 0} {$round < 3 && [llength $violators]} {incr round} {
+        set changed 0
+        set drivers [dict create]
+        foreach name $violators {
+            set iterm [$block findITerm $name]
+            if {$iterm eq "NULL"} {
+                # The database keeps bus brackets in names escaped
+                set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$iterm eq "NULL"} {
+                puts "Slew violator $name is no cell pin; left as it is"
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    dict set drivers [[$other getInst] getName] [$other getInst]
+                }
+            }
+        }
+        dict for {name inst} $drivers {
+            incr changed [swap_faster $inst]
+        }
+        set violators [slew_violators]
+        puts "Slew round $round: $changed drivers one flavour faster, [llength $violators] pins over the limit"
+        if {!$changed} break
+    }
+
+    # The swaps go to the session of both corners
+    set channel [open $out/faster_swaps.tsv w]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict get $before [$inst getName]] ne $master} {
+            puts $channel "[$inst getName]\t$master"
+        }
+    }
+    close $channel
+    slacks "Extracted, slow corner alone, after the faster swaps"
+    exec env ECO_SWAPS=$out/faster_swaps.tsv openroad -exit -no_init -no_splash [info script] >@ stdout 2>@ stderr
+    exit
 }
+
+set channel [open $::env(ECO_SWAPS)]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name master
+    [$block findInst $name] swapMaster [$db findMaster $master]
+}
+close $channel
 
 # Hold misses left at FF: the first cell of each missing path, launching
 # flop included, whose every pin keeps at least the setup reserve is swapped
@@ -280,7 +319,7 @@ if {[llength $targets] == 0} {
     sta::redirect_file_end
     write_db [stage_db eco]
     puts [format "ECO stage without new cells: %d s" [expr {[clock seconds] - $stage_start}]]
-    return
+    exit
 }
 
 sta::redirect_file_begin $out/hold_before.rpt
