@@ -251,12 +251,10 @@ average at SS), and the full sign-off run (``-j 4``, 58 minutes beside other
 runs) again ends ``SIGNOFF PASS feu_channel: 29 passed`` with the figures of
 the table above. Run T8 is built on these views.
 
-The routed partition of P6 (``make channel-pictures``) shows the SRAM stacks
-on both edges, the M4 and M5 wires, and fill in the dark corners that the
-logic leaves empty at 49% utilization.
-
-.. image:: feu_channel_route.png
-   :width: 300
+The routed partition of P6 (``make channel-pictures``) showed the SRAM
+stacks on both edges, the M4 and M5 wires, and fill in the dark corners
+that the logic left empty at 49% utilization. The picture kept in this
+folder is now P9's (section on run P9).
 
 Run P7: outline for the utilization target
 ------------------------------------------
@@ -409,3 +407,10 @@ whose routing had 103 violations. Its LEF is the same as the final one,
 and its Liberty differs from the final views by at most 5.7 ps at SS,
 2.5 ps at FF and 3.6 ps at TT in any table entry; its port-flop arrivals
 differ by at most 0.5 ps. The top's sign-off reads the final views.
+
+The routed partition of P9 (``make channel-pictures``) shows the SRAM stacks
+on both edges, the M4 and M5 wires, and fill in the corners that the logic
+leaves empty at 54.8% utilization.
+
+.. image:: feu_channel_route.png
+   :width: 300

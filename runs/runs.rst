@@ -115,7 +115,7 @@ views, so its partition level is P3. Its clock trees meet their budgets on
 placement estimates, but global routing does not converge (record
 ``top_route``). T5 raises the south band to 27.0 um and routes globally
 without overflow. P6 changes the partition's clock tree and passes the full
-sign-off run. The picture is P6 routed. T6 rebuilds the top on P5's views
+sign-off run. The picture below is P9 routed. T6 rebuilds the top on P5's views
 and T7 on P6's; both route globally without overflow, and T6's detailed
 routing had 98 violations open after twelve iterations and 4.2 hours when
 this table was written. T6 to T8 figures are on global-route parasitics, and
