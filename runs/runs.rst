@@ -84,9 +84,9 @@ M5    kolding_feu  mutants          B2 bench                   n/a        n/a   
 P9    feu_channel  GDS, sign-off    frozen, core for 54%,      +10.2      0            +4.2     0         0       54.76% utilization,   channel_route
                                     SRAM clocks sized at ECO                                                      15,992 um2, SIGNOFF
                                                                                                                   PASS
-T16   kolding_feu  global route     frozen, on P9 views,       +7.8       0            -14.0    0         n/a     185,537 um2; 7,683    top_route
-                                    smaller strip, SLVT                                                           hold buffers; not
-                                    chains at SS and FF                                                           routed in detail
+T16   kolding_feu  global route     frozen, on P9 views,       +7.8       0            -14.0    0         10      185,537 um2; 7,683    top_route
+                                    smaller strip, SLVT                                                           hold buffers,
+                                    chains at SS and FF                                                           routing unfinished
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

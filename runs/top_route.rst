@@ -871,5 +871,29 @@ share of the cell area         7.46%         7.72%
 The stations' tuning took 81 buffers out of the north band and 39 out of
 the south band, but the central section's scan shift paths, whose gated
 and free branches the stock tree builder balances only coarsely, take most
-of the buffers and took 218 more. Detailed routing of T16 was started but
-not finished in this session, so T16 has no extracted figure yet.
+of the buffers and took 218 more.
+
+Detailed routing of T16 (13 threads) was stopped after seven
+iterations, unfinished, so T16 has no extracted figure, no GDS and no
+sign-off run. The router's violations fell faster than T15's:
+
+=========  ==========  ==========
+Iteration  T15         T16
+=========  ==========  ==========
+0          16,545      16,742
+1          3,548       3,519
+2          3,038       2,814
+3          368         243
+4          70          54
+5          26          10
+6          26          10
+=========  ==========  ==========
+
+All ten left after iteration 6 (``route/route_drc.rpt-6.rpt``) touch the
+roots of gated entry clocks in the central section, whose nets carry the
+trunk's double-spacing rule: three at x = 434.2 to 434.5 um against the M5
+strap pair there, where T13's and T15's last violations lay, and seven
+(five shorts on M2 and M4) at x = 426.7 to 427.1 um, y = 37.8 to 40.1 um,
+among the roots of the point FIFO's entry clocks. The stock tree builder
+puts each entry tree's root at the middle of its registers, and these
+roots crowd where the gates' registers overlap.

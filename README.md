@@ -20,8 +20,10 @@ clean checkout, which has not been made.
   54% outline, at 15,992 um2 of die.
 - The top on P9's views (run T16, 853.6 x 217.4 um, 185,537 um2) is routed
   globally without overflow (setup +7.8 ps, hold -14.0 ps at FF on
-  global-route parasitics, 7,683 hold buffers). It is not yet routed in
-  detail, so it has no GDS and no sign-off run. The top's last full
+  global-route parasitics, 7,683 hold buffers). Its detailed routing was
+  stopped after seven iterations with 10 violations left, all at the roots
+  of the central section's gated entry clocks, so it has no GDS and no
+  sign-off run. The top's last full
   sign-off run is T15H, on P8's views and the larger strip: SIGNOFF OPEN
   on the top's mutant draw and the `ir` item, whose reason is the
   command's lumped model of a partition (`tool:`).
