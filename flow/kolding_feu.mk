@@ -122,7 +122,7 @@ $(TOP_BUILD)/route/global_route.odb: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_TREE
 	    env time -f 'global_route: %e s, %M kB' openroad -gui -exit -no_init -no_splash -threads $(TOP_THREADS) \
 	    $(TOP_SCRIPTS)/global_route.tcl 2>&1 | tee $(@D)/global_route.log
 
-$(TOP_BUILD)/route/kolding_feu.odb: $(TOP_BUILD)/route/global_route.odb $(TOP_SCRIPTS)/route.tcl
+$(TOP_BUILD)/route/kolding_feu.odb: $(TOP_BUILD)/route/global_route.odb $(TOP_SCRIPTS)/route.tcl $(TOP_SCRIPTS)/root_room.tcl
 	set -o pipefail; TOP_BUILD=$(TOP_BUILD) CHANNEL_LIB=$(CHANNEL_LIB) CHANNEL_LIB_FF=$(CHANNEL_LIB_FF) \
 	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	    env time -f 'route: %e s, %M kB' openroad -exit -no_init -no_splash -threads $(TOP_ROUTE_THREADS) \

@@ -12,6 +12,29 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set out $build_dir/route
 
 # ------------------------------------------------------------------------
+# Room around the gated trees' roots, and a new global route
+# ------------------------------------------------------------------------
+
+source flow/kolding_feu/root_room.tcl
+make_root_room
+
+set_global_route_layers
+pin_access
+set report $out/congestion_root_room.rpt
+file delete -force $report
+global_route -congestion_iterations 50 -congestion_report_file $report -verbose -allow_congestion
+set overflow 0
+if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all {violation type} [read $channel]]
+    close $channel
+}
+puts "Global route cells with overflow after the roots' moves: $overflow"
+if {$overflow > 0} {
+    error "global route overflows in $overflow cells after the roots' moves, detailed routing not started"
+}
+
+# ------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------
 
