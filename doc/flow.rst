@@ -22,7 +22,8 @@ Target                                      Result
 ``make channel-views``                      partition LEF abstract and Liberty at SS, TT and FF, one corner to a session
 ``make top-cts``                            top on the partition's views in ``build/kolding_feu/``, floorplan to clock trees
 ``make top-global-route``                   global routing with timing repair
-``make top-route``                          detailed routing (``TOP_ROUTE_THREADS``, 14, and ``TOP_ROUTE_ITERATIONS``, 10)
+``make top-route``                          gated-tree roots moved off the M5 straps, detailed routing
+                                            (``TOP_ROUTE_THREADS``, 14, and ``TOP_ROUTE_ITERATIONS``, 10)
 ``make top-eco``                            setup, slew and hold repair on extracted parasitics by flavour swaps
 ``make top-final``                          fill, netlist, SPEF, GDS and the timing reports of both modes
 ``make own-checks``                         the own checks of section 3, a miss listed in ``signoff/pending`` counted as open
@@ -136,6 +137,13 @@ section 3.
   flops changes by 1.40 to 1.47 times because much of it is wire. The
   chains are therefore tuned for the middle of their SS and FF offsets
   (run T16), and no cell choice can take both to zero.
+- The gated trees of the pair solver's 48 entries and the point FIFO's 31
+  have nearly the same shape, since each entry's registers lie across the
+  whole central section, so their first-level buffers and double-spaced
+  root nets crowd into a few zones. The route stage moves the roots' cells
+  off the M5 strap columns and pads them (record ``top_route``, run T16),
+  which treats the crowding rather than its cause; the router needed a
+  stubborn-tile iteration to clear the last 25 violations there.
 - Most of the top's hold buffers mend scan shift paths inside the central
   section (4,114 of 7,362 drive a scan input there on T15H), whose gated
   and free branches the stock tree builder balances only coarsely.
