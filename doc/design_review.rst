@@ -227,4 +227,17 @@ R11         T15H   flat hold across both levels with extracted parasitics: +2.1 
 R12         T15H   flat, at the top: SRAM clock pins -11.7 to +6.6 ps from their
                    partition's flop mean at SS and -7.1 to +7.4 ps at FF, in every
                    partition; one of four outside the 10 ps window at SS, as in P8
+R10         T16    flat clock as for T10: insertion 463.8 ps and skew 125.0 ps at SS
+                   (open, over the 100 ps limit), 292.6 ps and 67.4 ps at FF; extracted,
+                   the central section lies +34.1 ps from the stations' mean at SS and
+                   -5.5 ps at FF, against +9.5 and -10.0 ps on the placement estimates
+                   that tuned its chain, since the trunk's and stations' long wires run
+                   14 to 50 ps faster than estimated and the central trees do not
+R11         T16    flat hold across both levels with extracted parasitics: +2.2 ps at FF
+                   and +0.2 ps at SS in both modes, after the ECO stage's 55 flavour
+                   swaps; the worst SS paths run from south station 3 into the ring
+                   node's capture registers
+R12         T16    flat, at the top on P9: SRAM clock pins -2.0 to +1.2 ps from their
+                   partition's flop mean at SS and -4.3 to +3.1 ps at FF in every
+                   partition, within the 10 ps window
 ==========  =====  ===========================================================================

@@ -251,3 +251,38 @@ Flat, at the top, the SRAM clock pins lie -11.7 to +6.6 ps from their
 partition's flop mean at SS and -7.1 to +7.4 ps at FF in every partition
 (``flat_clock/SS_func.rpt``), so one of four stays outside the plan's
 10 ps window at SS, as in P8 alone.
+
+Own checks on run T16
+---------------------
+
+``make -k flat-timing flat-clock hold-vt-top channel-width scan-sim-top``
+ran on run T16's final netlist, SPEF and database with P9's final netlist,
+SPEF and views (``CHECK_DIR=build/checks_t16``,
+``GATE_BUILD=build/gate_sim_t16``,
+``TOP_CHAINS=build/kolding_feu_t16/scan/chains.txt``). The partition's own
+checks on P9 are ``channel_utilization`` (54.76%), ``hold_buffer_area_channel``
+(1.43%), ``vt_mix_channel`` (22.1% SLVT) and ``scan_shift_channel`` (4 chains
+of 742 flops), all PASS (``build/checks_p9``, ``build/gate_sim_p9``).
+
+==========================  ==================================================  =======
+Key                         Figure                                              Verdict
+==========================  ==================================================  =======
+flat_setup                  +10.2 ps at SS, func (+72.1 ps in shift)            PASS
+flat_hold                   +0.2 ps at SS, +2.2 ps at FF, both modes            PASS
+flat_clock_insertion        463.8 ps at SS, 292.6 ps at FF                      PASS
+flat_clock_skew             125.0 ps at SS, 67.4 ps at FF                       FAIL
+hold_buffer_area_top        7.72%, 7,683 buffers                                PASS
+vt_mix_top                  13.47% SLVT                                         PASS
+channel_width               10.064 um                                           PASS
+scan_shift_top              35 chains, 33,592 flops                             PASS
+==========================  ==================================================  =======
+
+``flat_clock_skew`` fails at SS: the latest sink is a pair solver entry
+register at 463.8 ps and the earliest a south station register at 338.8 ps.
+The central section lies +34.1 ps from the stations' mean once extracted,
+against +9.5 ps on the placement estimates that tuned its chain (record
+``top_route``). The miss is listed in ``signoff/pending``. Flat hold at SS
+is +0.2 ps, 20.9 ps below T15H's: its worst paths run from the south
+station of beam 3 into the ring node's capture registers in the central
+section (``flat_timing/SS_func.rpt``), which capture late for the same
+reason.
