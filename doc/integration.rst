@@ -16,10 +16,11 @@ in the Kolding-FEU specification and what is seen at its ports and registers in
 the Kolding-FEU interface.
 
 Every figure in these notes names the run that produced it. The runs are
-listed below. The block is not signed off: the top's sign-off run ends SIGNOFF
-OPEN on two open items, the mutant draw of its testbench and the static IR drop
-item, which the sign-off command's lumped partition model cannot judge
-(section 8).
+listed below. The block is not signed off: the top's last sign-off run (T16) ends
+SIGNOFF OPEN on four open items: the mutant draw of its testbench, the
+static IR drop item, which the sign-off command's lumped partition model
+cannot judge (section 8), data slew at three pins and clock slew at TT on
+six pins.
 
 =====  ===========  ==========================================================
 Run    Level        Result
@@ -28,14 +29,19 @@ P8     feu_channel  routed to GDS, SIGNOFF PASS
 T15H   kolding_feu  routed to GDS on P8's views, ECO by flavour swaps,
                     SIGNOFF OPEN (mutants, IR drop)
 P9     feu_channel  routed to GDS on the 54% outline, SIGNOFF PASS
-T16    kolding_feu  on P9's views, 853.632 x 217.350 um, routed globally;
-                    not yet routed in detail
+T16    kolding_feu  routed to GDS on P9's views, 853.632 x 217.350 um,
+                    SIGNOFF OPEN (mutants, IR drop, slew at 3 pins and
+                    clock slew at TT on 6 pins); flat clock skew 125.0 ps
+                    at SS, over the plan's 100 ps
 =====  ===========  ==========================================================
 
-The hand-off figures below are those of T15H on P8, the last block routed
-to GDS. P9 replaces P8 (a 90.288 x 177.120 um die in place of 91.584 x
-181.440 um, with the same pin order), and T16's views will replace T15H's
-once it is routed.
+The hand-off figures below are those of T15H on P8, unless a line names
+T16. P9 replaces P8 (a 90.288 x 177.120 um die in place of 91.584 x
+181.440 um, with the same pin order). T16 is routed and signed off with
+open items (record ``top_signoff``); its views were written by ``make
+views`` into ``build/views_t16``, but the figures of these notes have not
+yet been moved from T15H to T16, and T16's open slew and clock skew items
+are not yet closed.
 
 2  Hand-off views
 =================

@@ -90,3 +90,39 @@ clock, which the report gives only as a summary (1,225 sinks, skew 51.6 ps
 at SS and 33.7 ps at FF). The budget lines that ``flat_clock.tcl`` prints
 still carry an earlier plan's ranges (trunk 180 to 200 ps, sinks 360 to
 430 ps).
+
+Runs T16 and P9
+---------------
+
+The same report was made for the routed top of run T16 with the eight
+copies of partition run P9::
+
+   make views VIEWS_DIR=build/views_t16 TOP_BUILD=build/kolding_feu_t16 \
+        CHANNEL_BUILD=build/feu_channel_p9 TOP_RUN=T16 CHANNEL_RUN=P9 \
+        CHANNEL_LEF=build/feu_channel_p9/views/feu_channel.lef \
+        CHANNEL_LIB=build/feu_channel_p9/views/feu_channel_ss.lib \
+        CHANNEL_LIB_FF=build/feu_channel_p9/views/feu_channel_ff.lib \
+        CHANNEL_ARRIVAL=build/feu_channel_p9/final/clock_arrival.rpt \
+        CHANNEL_GDS=build/feu_channel_p9/final/feu_channel.gds
+
+======  =========  ===============  ==========  =========  ===================================================
+Corner  Insertion  Limit            Earliest    Skew       Latest sink
+======  =========  ===============  ==========  =========  ===================================================
+SS      463.8 ps   600 ps, 100 ps   338.8 ps    125.0 ps   ``u_pair_solver/gen_beam[0].gen_entry[5].payload[31]$_DFF_P_``
+FF      292.6 ps   600 ps, 100 ps   225.2 ps    67.4 ps    ``u_channel_0/u_sequencer/results[445]$_DFFE_PP_``
+======  =========  ===============  ==========  =========  ===================================================
+
+Skew at SS is over the limit: the central section ends late against the
+stations once extracted (record ``top_route``; ``signoff/pending``). The
+eight partition pins lie at 212.2 to 228.8 ps at SS (spread 16.6 ps) and
+144.9 to 159.4 ps at FF (14.5 ps). Every SRAM clock pin lies within -2.0 to
++1.2 ps of its partition's flop mean at SS and -4.3 to +3.1 ps at FF, within
+the plan's 10 ps window in every partition. An excerpt for u_channel_0
+(``build/views_t16/clock_arrival.rpt``)::
+
+   pin                                         SS    offset        FF    offset
+   u_channel_0/clk                          228.8      +6.8     159.4      +6.0
+   u_channel_0/u_bank_0/u_macro/clk         409.5      +1.2     276.8      -0.9
+   u_channel_0/u_bank_1/u_macro/clk         406.6      -2.0     279.8      +2.0
+   u_channel_0/u_bank_2/u_macro/clk         407.6      -0.7     273.4      -4.2
+   u_channel_0/u_bank_3/u_macro/clk         407.8      -0.8     280.9      +3.1

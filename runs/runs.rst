@@ -9,7 +9,7 @@ on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
 sign-off command recorded (``--record``) for the last run of each level made with it, P9
-and T15H.
+and T16.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -84,9 +84,10 @@ M5    kolding_feu  mutants          B2 bench                   n/a        n/a   
 P9    feu_channel  GDS, sign-off    frozen, core for 54%,      +10.2      0            +4.2     0         0       54.76% utilization,   channel_route
                                     SRAM clocks sized at ECO                                                      15,992 um2, SIGNOFF
                                                                                                                   PASS
-T16   kolding_feu  global route     frozen, on P9 views,       +7.8       0            -14.0    0         10      185,537 um2; 7,683    top_route
-                                    smaller strip, SLVT                                                           hold buffers,
-                                    chains at SS and FF                                                           routing unfinished
+T16   kolding_feu  GDS, sign-off    frozen, on P9 views,       +20.5      0            +2.2     0         0       185,537 um2; SIGNOFF  top_route,
+                                    smaller strip, SLVT                                                           OPEN: mutants, ir     top_signoff
+                                    chains, roots moved off                                                       (tool), slew, clock
+                                    the M5 straps                                                                 slew
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

@@ -15,16 +15,16 @@ feu_channel,timed_endpoints,15785
 feu_channel,wire_length_um,225307
 kolding_feu,bench_pair_cycles,24131
 kolding_feu,bench_pass_cycles,548
-kolding_feu,cell_area_um2,7196.06
-kolding_feu,core_area_um2,190471
-kolding_feu,die_area_um2,191523
+kolding_feu,cell_area_um2,7251.73
+kolding_feu,core_area_um2,184498
+kolding_feu,die_area_um2,185537
 kolding_feu,excepted_endpoints,6788
 kolding_feu,exceptions,13
-kolding_feu,hold_slack_ns,0.002115
+kolding_feu,hold_slack_ns,0.002241
 kolding_feu,max_delays_ns,1
 kolding_feu,period_ns,1
-kolding_feu,power_mw,236.56
-kolding_feu,setup_slack_ns,0.01933
+kolding_feu,power_mw,238.005
+kolding_feu,setup_slack_ns,0.020525
 kolding_feu,synth_cells,22963
 kolding_feu,timed_endpoints,50851
-kolding_feu,wire_length_um,945248
+kolding_feu,wire_length_um,956402

@@ -298,3 +298,53 @@ The command's ``ir`` item was run again on T13's database with version
 --only power,ir --out build/signoff/t13_ir``): 236.49 mW, and a drop of
 3.7576% on VDD and 3.8061% on VSS at ``u_channel_6``, the figures of the
 full run to the last digit. The ``tool:`` row stays.
+
+Top-level sign-off: run T16
+---------------------------
+
+Run T16 is judged by ``signoff run signoff/kolding_feu.toml -D
+build=build/kolding_feu_t16 -D channel=build/feu_channel_p9 -D
+channel_report=build/signoff/feu_channel_p9/report.json -j 11 --record``,
+on the ECO and final stages' database (record ``top_route``) with P9's
+final views. The first run (``--out build/signoff/kolding_feu_t16``, 39
+minutes) ended with SIGNOFF FAIL: its failures were the ``electrical`` and
+``clocks`` slew items below, which had no pending row when it started, and
+the die goal's pending row, under which nothing failed any more (185,537
+um2 against 187,500 um2). The rows were then written (``signoff/pending``)
+and the die row removed, and the run was made again with ``--out
+build/signoff/kolding_feu_t16_2``, 40 minutes): SIGNOFF OPEN, 25 checks
+passed and four open, each on a row of ``signoff/pending`` (mutants, ir,
+clocks, electrical); ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and
+``record`` had nothing to judge. Its figures are in ``runs/signoff.csv``.
+
+==============  ========================================  ==========================================
+Check           T15H                                      T16
+==============  ========================================  ==========================================
+slack setup SS  +19.3 ps (``pt_ready`` to                 +20.5 ps (``pt_ready`` to
+                ``u_point_fifo/pt_data[47]``)             ``u_point_fifo/pt_data[24]``)
+slack hold FF   +2.1 ps, both modes                       +2.2 ps, both modes, inside the pair
+                                                          solver
+electrical      0 (worst 284.2 ps against 320 ps)         3 pins over 320 ps at SS (worst 336.4 ps),
+                                                          2 at TT and FF: open
+clocks          pass; clk port skew 34.5 ps at SS         clock slew 65.05 ps at TT on 6 of 9,852
+                                                          pins (limit 60): open; clk port skew
+                                                          28.1 ps at SS
+routing         pass, 0 violations as the command reads   pass, 0 shorts, 0 opens, 0 violations
+                them
+drc             none in the 401 windows drawn             none in the 379 windows drawn
+ir              3.76% VDD, 3.81% VSS (lumped)             2.97% VDD, 3.07% VSS (lumped): open,
+                                                          ``tool:``
+mutants         24 of 30, 19 of 20                        24 of 30, 19 of 20 (the same draw): open
+goals           die 191,523 um2 over 187,500              die 185,537 um2: pass
+power           236.56 mW                                 238.01 mW
+==============  ========================================  ==========================================
+
+The router's own report of T16 is empty, and the command's routing check
+finds no short, open or rule violation. The ``ir`` item's ``tool:`` row
+stays: run again on T16 the command reads 2.97% on VDD and 3.07% on VSS,
+which the own check's lumped model gives to the same digits, while the own
+check's spread model (``top_ir_drop``) reads 0.83% and 0.74% (record
+``own_checks``). The slew misses are new with T16: the data pins' drivers
+are SLVT already, so the ECO stage's swaps cannot mend them, and the
+clock pins are the leaves of one pair solver entry tree, which the flow
+does not judge at TT. Neither has had a repair attempt yet.

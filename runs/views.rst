@@ -165,3 +165,15 @@ the repository. Not done: the partition's Liberty was not written again
 compared with its own flat timing, and the TT and FF models were not
 compared at all. The standalone SDC is checked for a clean read, not for
 equal timing against the committed SDC.
+
+Views of runs T16 and P9
+------------------------
+
+``make views`` wrote the views of T16 on P9 into ``build/views_t16`` (the
+command is given in record ``clock_arrival``): for both levels GDS, DEF,
+LEF, netlist, Liberty at SS, TT and FF (one corner a session), SPEF for
+each corner and an SDC for each mode. Each of the four SDCs passes its
+standalone read check (``CHECK standalone_sdc PASS``, two clocks on the
+top's netlist, one on the partition's). The comparison of the SS model
+with flat timing above was made on T15H and P8 only and was not repeated
+on T16.
