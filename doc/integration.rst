@@ -35,13 +35,14 @@ T16    kolding_feu  routed to GDS on P9's views, 853.632 x 217.350 um,
                     at SS, over the plan's 100 ps
 =====  ===========  ==========================================================
 
-The hand-off figures below are those of T15H on P8, unless a line names
-T16. P9 replaces P8 (a 90.288 x 177.120 um die in place of 91.584 x
-181.440 um, with the same pin order). T16 is routed and signed off with
+The hand-off figures below name their run: the clock arrivals of section
+4.2, the scan chains of section 7 and the power and IR drop of section 8
+are T16's on P9, the rest T15H's on P8. P9 replaces P8 (a 90.288 x 177.120
+um die in place of 91.584 x 181.440 um, with the same pin order). T16 is routed and signed off with
 open items (record ``top_signoff``); its views were written by ``make
-views`` into ``build/views_t16``, but the figures of these notes have not
-yet been moved from T15H to T16, and T16's open slew and clock skew items
-are not yet closed.
+views`` into ``build/views_t16``. The pin positions, straps, port budgets
+and the timing model's accuracy are still given for T15H, and T16's open
+slew and clock skew items are not yet closed.
 
 2  Hand-off views
 =================
@@ -92,9 +93,9 @@ ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction under each corner's name. The kit has no layout for
 ``fakeram_256x64``, so the GDS holds an empty cell of that name at each of the
 32 SRAM positions, which the SoC must fill with the memory's own layout. On run
-T15H the sign-off DRC deck found no error in the 401 windows that it draws, and
-the router's own report keeps one M2 spacing fault between a clock net with a
-double-spacing rule and a signal net in the central section (x = 434.2 um).
+T16 the sign-off DRC deck found no error in the 379 windows that it draws,
+and the router's own report is empty (T15H kept one M2 spacing fault in the
+central section).
 
 The project's constraints call a procedure of the sign-off command,
 ``at_mean_arrival``, which names the register nearest the mean clock arrival
@@ -169,25 +170,28 @@ each register midway between its early and late arrival.
 =================================================  =================  ========  =================  ==========
 Quantity                                           SS                 TT        FF                 Run
 =================================================  =================  ========  =================  ==========
-mean ``clk`` arrival at the top's registers        389.6 ps           295.1 ps  242.5 ps           T15H
-mean ``ring_clk`` arrival at the top's registers   418.8 ps           322.0 ps  269.1 ps           T15H
-``clk`` port registers from the mean, worst        34.5 ps                                         T15H
-``ring_clk`` port registers from the mean, worst   18.3 ps                                         T15H
-latest ``clk`` sink, flat across both levels       435.3 ps                     294.1 ps           T15H on P8
-``clk`` skew, flat, every flop and SRAM clock pin  81.3 ps                      72.6 ps            T15H on P8
-arrival at the eight partition ``clk`` pins        213.7 to 233.5 ps            144.9 to 161.5 ps  T15H on P8
-arrival at the 32 SRAM clock pins                  377.8 to 415.6 ps            253.2 to 284.2 ps  T15H on P8
+mean ``clk`` arrival at the top's registers        408.5 ps           311.4 ps  257.9 ps           T16
+mean ``ring_clk`` arrival at the top's registers   440.4 ps           337.0 ps  281.2 ps           T16
+``clk`` port registers from the mean, worst        28.1 ps                                         T16
+``ring_clk`` port registers from the mean, worst   25.4 ps                                         T16
+latest ``clk`` sink, flat across both levels       463.8 ps                     292.6 ps           T16 on P9
+``clk`` skew, flat, every flop and SRAM clock pin  125.0 ps (open)              67.4 ps            T16 on P9
+arrival at the eight partition ``clk`` pins        212.2 to 228.8 ps            144.9 to 159.4 ps  T16 on P9
+arrival at the 32 SRAM clock pins                  390.1 to 409.5 ps            258.9 to 280.9 ps  T16 on P9
 ``clk`` clock tree path of the SS timing model     188.8 to 420.0 ps                                   T15H
 =================================================  =================  ========  =================  ==========
 
-The first four rows are the sign-off command's, on the top with the partition's
-timing view, and they include the ``BUFx2_ASAP7_75t_R`` that the constraints
+The mean arrivals are those that the stand-alone SDCs of T16 record in
+their headers (``build/views_t16``), the port registers' offsets the
+sign-off command's (run T16, ``clocks`` item ``port_skew``), both on the
+top with the partition's timing view, and they include the ``BUFx2_ASAP7_75t_R`` that the constraints
 put on the clock port (section 4.3). The next four are the flat clock
 script's, on both levels' netlists and parasitics, and the clock arrival
 report of the views lists every pin. The script reads a partition's pin at
 the input of the partition's root clock buffer, just behind the pin. The last
-row is the minimum and maximum insertion that the block's Liberty view gives
-its ``clk`` pin.
+row is the minimum and maximum insertion that the block's Liberty view of
+T15H gives its ``clk`` pin; it was not read again on T16. The flat skew of
+T16 at SS is over the plan's 100 ps (section 1).
 
 4.3  Port budgets
 -----------------
@@ -293,8 +297,8 @@ Chains                       Clock         Flops        Polarity       Ports
 34                           ``ring_clk``  1,223        inverting      north center
 ===========================  ============  ===========  =============  ==========================================
 
-The lengths and polarities are those of run T15H on P8, traced through the
-routed netlist and measured by the scan shift simulation, which shifts all
+The lengths and polarities are those of run T16 on P9 (the same as T15H on
+P8), traced through the routed netlist and measured by the scan shift simulation, which shifts all
 33,592 flops correctly in 8,820 cycles at 10 ns. An inverting chain delivers
 the complement of the bits shifted in. Chain k of a partition is chain 4b+k of
 the block. The flow writes the flop order of the partition's chains to
@@ -330,16 +334,16 @@ measured figures are as follows.
 ===========================================  ==========================  ======
 Item                                         Figure                      Run
 ===========================================  ==========================  ======
-power, workload activity                     236.56 mW                   T15H
-power of one partition                       28.45 mW                    P8
-IR drop inside a partition (limit 1.0%)      0.41%                       P8
-IR drop at the top (limit 2.0%)              0.72% VDD, 0.79% VSS        T15H
+power, workload activity                     238.01 mW                   T16
+power of one partition                       28.56 mW                    P9
+IR drop inside a partition (limit 1.0%)      0.33%                       P9
+IR drop at the top (limit 2.0%)              0.83% VDD, 0.74% VSS        T16
 ===========================================  ==========================  ======
 
 The top's figure is the project's own check ``top_ir_drop``, which spreads each
 partition's current along its M5 straps. The sign-off command's IR item joins
-each partition at one row of nodes and reads 3.76% on VDD and 3.81% on VSS on
-the same database, and it stays open with a reason that names the tool.
+each partition at one row of nodes and reads 2.97% on VDD and 3.07% on VSS on
+the same database (T15H: 3.76% and 3.81%), and it stays open with a reason that names the tool.
 
 9  Limits of the timing abstract
 ================================
