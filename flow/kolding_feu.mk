@@ -136,9 +136,11 @@ $(TOP_BUILD)/pictures/congestion.png: $(TOP_BUILD)/route/congestion.csv $(TOP_SC
 	    -rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_LEFS))) \
 	    -rd map=$(TOP_BUILD)/route/congestion.csv -rd png=$@ -r $(TOP_SCRIPTS)/congestion_picture.py
 
-# Setup and slew repair on the extracted routed top by flavour swaps,
-# which change neither placement nor wiring
-$(TOP_BUILD)/eco/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl $(TOP_SDC)
+# ECO on the extracted routed top: setup, slew and hold swaps, the clock
+# tree balanced again by swaps (clock_balance.tcl), then hold buffers, slew
+# repeaters and clock leaf clones, routed among the held wiring
+$(TOP_BUILD)/eco/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl \
+                                $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SDC)
 	$(call top_run,eco,eco)
 
 # The final stage reads the ECO's database; TOP_FINAL_FROM=route takes the

@@ -26,9 +26,9 @@ TOP_HANDOFF_FILES     := $(addprefix $(TOP_HANDOFF)/kolding_feu,.gds .def .v .le
                              $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
                              $(foreach mode,$(VIEW_MODES),_$(mode).sdc _$(mode).sdc.check))
 
-.PHONY: views views-channel views-top top-views views-clock views-sdc-check-bad
+.PHONY: views views-channel views-top top-views views-clock views-sdc-check-bad views-accuracy views-accuracy-bad
 
-views: views-channel views-top views-clock
+views: views-channel views-top views-clock views-accuracy
 
 views-channel: $(CHANNEL_HANDOFF_FILES)
 
@@ -197,3 +197,43 @@ $(VIEWS_DIR)/clock_arrival.rpt: $(TOP_BUILD)/final/kolding_feu.v $(TOP_BUILD)/fi
 	test $$(grep -c '^u_channel_[0-7]/u_bank_[0-3]/u_macro/clk ' $@.tmp) -eq 64
 	mv $@.tmp $@
 	@echo "clock arrival report: $@"
+
+# ------------------------------------------------------------------------
+# Accuracy of the top's SS model against flat timing
+# ------------------------------------------------------------------------
+
+# The SS model in a wrapper netlist and the flat design read the same
+# short constraints (scripts/model_accuracy.tcl); the table gives the
+# model's difference on sampled ports of each interface group
+ACCURACY_DIR := $(VIEWS_DIR)/accuracy
+ACCURACY     := sta -no_init -no_splash -exit -threads 1 scripts/model_accuracy.tcl
+
+views-accuracy: $(ACCURACY_DIR)/model_accuracy.rpt
+
+$(ACCURACY_DIR)/wrapper.v: $(TOP_HANDOFF)/kolding_feu.v scripts/model_accuracy.py
+	mkdir -p $(@D)
+	python3 scripts/model_accuracy.py wrapper $< $@
+
+$(ACCURACY_DIR)/lib.rows: $(ACCURACY_DIR)/wrapper.v $(TOP_HANDOFF)/kolding_feu_ss.lib scripts/model_accuracy.tcl
+	SIDE=lib CORNER=SS ROWS=$@ TOP_LIB=$(TOP_HANDOFF)/kolding_feu_ss.lib WRAPPER=$< \
+	    $(ACCURACY) > $(@D)/lib.log 2>&1 || { tail -n 5 $(@D)/lib.log; rm -f $@; exit 1; }
+
+$(ACCURACY_DIR)/flat.rows: $(TOP_BUILD)/final/kolding_feu.v $(TOP_BUILD)/final/kolding_feu.spef \
+                           $(CHANNEL_BUILD)/final/feu_channel.v $(CHANNEL_BUILD)/final/feu_channel.spef scripts/model_accuracy.tcl
+	mkdir -p $(@D)
+	SIDE=flat CORNER=SS ROWS=$@ TOP_NETLIST=$(TOP_BUILD)/final/kolding_feu.v TOP_SPEF=$(TOP_BUILD)/final/kolding_feu.spef \
+	    CHANNEL_NETLIST=$(CHANNEL_BUILD)/final/feu_channel.v CHANNEL_SPEF=$(CHANNEL_BUILD)/final/feu_channel.spef \
+	    $(ACCURACY) > $(@D)/flat.log 2>&1 || { tail -n 5 $(@D)/flat.log; rm -f $@; exit 1; }
+
+$(ACCURACY_DIR)/model_accuracy.rpt: $(ACCURACY_DIR)/lib.rows $(ACCURACY_DIR)/flat.rows scripts/model_accuracy.py
+	{ echo "Top SS model ($(TOP_RUN)) against flat timing ($(TOP_RUN) on $(CHANNEL_RUN)), ps"; \
+	  echo "Model minus flat: positive is a model later or stricter than flat timing"; echo; } > $@.tmp
+	python3 scripts/model_accuracy.py table $(ACCURACY_DIR)/lib.rows $(ACCURACY_DIR)/flat.rows $@.body
+	cat $@.body >> $@.tmp && rm $@.body && mv $@.tmp $@
+
+# The table on bad input, which must stop: a lib side that lost a port
+views-accuracy-bad: $(ACCURACY_DIR)/lib.rows $(ACCURACY_DIR)/flat.rows
+	mkdir -p $(ACCURACY_DIR)/bad
+	sed '/ pt_ready /d' $(ACCURACY_DIR)/lib.rows > $(ACCURACY_DIR)/bad/lib.rows
+	if python3 scripts/model_accuracy.py table $(ACCURACY_DIR)/bad/lib.rows $(ACCURACY_DIR)/flat.rows \
+	       $(ACCURACY_DIR)/bad/table.rpt; then echo "bad input passed"; exit 1; fi
