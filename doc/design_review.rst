@@ -240,4 +240,14 @@ R11         T16    flat hold across both levels with extracted parasitics: +2.2 
 R12         T16    flat, at the top on P9: SRAM clock pins -2.0 to +1.2 ps from their
                    partition's flop mean at SS and -4.3 to +3.1 ps at FF in every
                    partition, within the 10 ps window
+R10         T16E   flat clock as for T10 after the ECO stage's clock balance on extracted
+                   parasitics (record ``top_eco``): insertion 442.1 ps and skew 88.8 ps at
+                   SS, 292.6 ps and 58.0 ps at FF, within the limits; the stations lie
+                   -1.0 to +14.5 ps from their targets at SS and -12.7 to +10.8 ps at FF
+                   (early and late averaged), the central section +26.7 ps from the
+                   stations' mean at SS and +1.0 ps at FF
+R11         T16E   flat hold across both levels with extracted parasitics: +2.1 ps at FF
+                   and +0.2 ps at SS in both modes, after 18 hold swaps in the ECO stage
+R12         T16E   flat, at the top on P9: SRAM clock pins -2.0 to +1.2 ps from their
+                   partition's flop mean at SS and -4.3 to +3.1 ps at FF, as on T16
 ==========  =====  ===========================================================================

@@ -24,7 +24,10 @@ Target                                      Result
 ``make top-global-route``                   global routing with timing repair
 ``make top-route``                          gated-tree roots moved off the M5 straps, detailed routing
                                             (``TOP_ROUTE_THREADS``, 14, and ``TOP_ROUTE_ITERATIONS``, 10)
-``make top-eco``                            setup, slew and hold repair on extracted parasitics by flavour swaps
+``make top-eco``                            on extracted parasitics: setup, slew and hold swaps, the clock tree
+                                            balanced again by swaps, and hold buffers routed among the held
+                                            wiring; slew repeaters (``ECO_SLEW_REPEATERS=1``) and clock leaf
+                                            clones (``ECO_CLOCK_CLONES=1``) only on request (record ``top_eco``)
 ``make top-final``                          fill, netlist, SPEF, GDS and the timing reports of both modes
 ``make own-checks``                         the own checks of section 3, a miss listed in ``signoff/pending`` counted as open
 ``make own-checks-bad``                     each own check on a bad input, which must fail
@@ -51,8 +54,14 @@ Every stage runs at a fixed thread count, so a run repeats exactly: 8 for
 the partition's stages, 4 for the top's stages up to global routing and for
 its ECO and final stages, and ``TOP_ROUTE_THREADS`` for the top's detailed
 routing. On this machine (15 cores), the partition takes about an hour to its
-views and the top about four and a half hours to its GDS, most of it in
-detailed routing (runs P8, T15).
+first detailed route and its ECO stage, which routes the partition again,
+about two hours more (run P9). The top's global route stage took 85 minutes
+at 4 threads, its route stage 3 h 14 min at 14 threads (run T16), its ECO
+stage 9 minutes and the final stage with both timing reports about 10
+minutes (T16E); a full sign-off run of the top takes about 40 minutes.
+``make signoff`` runs these one after another, the partition's sign-off
+beside the top's flow, so it needs about nine hours, more than a working
+session here allows: no such run from a clean checkout has been made.
 
 3  Own checks
 =============
@@ -162,5 +171,18 @@ section 3.
   on both corners, reads its setup reserve 5.6 ps low in the same way.
 - The top's ECO stage routes new cells with every other net held as
   special wiring and checks only the neighbourhood of the new nets
-  (record ``eco_insert``). The partition's ECO stage routes the whole
+  (record ``eco_insert``). The router holds the new wires to fewer rules
+  against special wiring than the sign-off command's routing check, and the
+  stage's check runs on the router's own view: in an attempt of run T16E four slew repeaters
+  passed both and failed the command's check on three corner-spacing
+  markers (record ``top_eco``). A net whose wire alone is destroyed gets no
+  guides from the incremental global route, so the stage cannot route a
+  neighbour of a new cell again.
+- The clock tree is balanced twice: on placement estimates in the tree
+  stage and again on extracted parasitics in the ECO stage, by flavour
+  swaps of the station pads and of the central section's clock buffers
+  (record ``top_eco``). The estimates put the central section +9.5 ps
+  from the stations' mean at SS, and extraction +34.1 ps (T16), so the
+  second balance carries a real share of the tree's tuning, and its only
+  moves are flavours: a chain that runs late has no faster pad left. The partition's ECO stage routes the whole
   partition again, which takes 20 minutes.

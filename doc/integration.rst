@@ -16,11 +16,12 @@ in the Kolding-FEU specification and what is seen at its ports and registers in
 the Kolding-FEU interface.
 
 Every figure in these notes names the run that produced it. The runs are
-listed below. The block is not signed off: the top's last sign-off run (T16) ends
-SIGNOFF OPEN on four open items: the mutant draw of its testbench, the
-static IR drop item, which the sign-off command's lumped partition model
-cannot judge (section 8), data slew at three pins and clock slew at TT on
-six pins.
+listed below. The block is not signed off: the top's last sign-off run
+(T16E) ends SIGNOFF OPEN on four open items: the mutant draw of its
+testbench, the static IR drop item, which the sign-off command's lumped
+partition model cannot judge (section 8), data slew at three pins (336.4 ps
+against 320 ps) and clock slew at TT on five sinks of one clock leaf
+(64.1 ps against 60 ps).
 
 =====  ===========  ==========================================================
 Run    Level        Result
@@ -33,16 +34,17 @@ T16    kolding_feu  routed to GDS on P9's views, 853.632 x 217.350 um,
                     SIGNOFF OPEN (mutants, IR drop, slew at 3 pins and
                     clock slew at TT on 6 pins); flat clock skew 125.0 ps
                     at SS, over the plan's 100 ps
+T16E   kolding_feu  T16's routed database after the ECO stage's clock
+                    balance by 105 flavour swaps; SIGNOFF OPEN (mutants,
+                    IR drop, slew at 3 pins, clock slew at TT on 5 pins);
+                    flat clock skew 88.8 ps at SS, 58.0 ps at FF
 =====  ===========  ==========================================================
 
-The hand-off figures below name their run: the clock arrivals of section
-4.2, the scan chains of section 7 and the power and IR drop of section 8
-are T16's on P9, the rest T15H's on P8. P9 replaces P8 (a 90.288 x 177.120
-um die in place of 91.584 x 181.440 um, with the same pin order). T16 is routed and signed off with
-open items (record ``top_signoff``); its views were written by ``make
-views`` into ``build/views_t16``. The pin positions, straps, port budgets
-and the timing model's accuracy are still given for T15H, and T16's open
-slew and clock skew items are not yet closed.
+The hand-off figures below are T16E's on P9 unless a row names another run;
+T16E has T16's die, pins and grid, since its ECO moves no pin and touches
+no strap. P9 replaces P8 (a 90.288 x 177.120 um die in place of 91.584 x
+181.440 um, with the same pin order). T16E's views were written by ``make
+views`` into ``build/views_t16e`` (record ``views``).
 
 2  Hand-off views
 =================
@@ -52,7 +54,8 @@ partition's in ``build/views/feu_channel/`` and the block's in
 ``build/views/kolding_feu/``. The partition's views are made first, because
 the top is built and timed on them. The integrator needs the block's views, and
 the partition's are needed only to time the block flat. The views of runs
-T15H and P8 were made this way (run record ``views``). Each level gets the
+T15H and P8, T16 and P9, and T16E and P9 were made this way (run record
+``views``). Each level gets the
 files below, named after the level.
 
 ====================  ===================================  ======================================================
@@ -92,8 +95,8 @@ signal pins and the M9 supply pins.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction under each corner's name. The kit has no layout for
 ``fakeram_256x64``, so the GDS holds an empty cell of that name at each of the
-32 SRAM positions, which the SoC must fill with the memory's own layout. On run
-T16 the sign-off DRC deck found no error in the 379 windows that it draws,
+32 SRAM positions, which the SoC must fill with the memory's own layout. On runs
+T16 and T16E the sign-off DRC deck found no error in the 379 windows that it draws,
 and the router's own report is empty (T15H kept one M2 spacing fault in the
 central section).
 
@@ -115,25 +118,27 @@ beside the partition's own extracted figure, and the partition's own report.
 3  Pins
 =======
 
-The block is 864.0 um by 221.67 um (run T15H). Each pin group sits on the edge
-that faces the block it connects to, as listed below with the positions of run
-T15H. The LEF view is the reference for the exact shapes.
+The block is 853.632 um by 217.350 um (run T16, the final run's die). Each
+pin group sits on the edge that faces the block it connects to, as listed
+below with the pin centres of run T16's DEF (``build/kolding_feu_t16/final``);
+the ECO of the final run moves no pin. The LEF view is the reference for the
+exact shapes.
 
 ==================================================  =====  ======  ===========================================
-Pins                                                Edge   Layer   Position (um)
+Pins                                                Edge   Layer   Position (um, pin centres)
 ==================================================  =====  ======  ===========================================
-``smp_data[24b+23:24b]``, lane b                    north  M5      lane 0 at x = 94.9 to 97.1, lane 7 at
-                                                                   766.9 to 769.2, each above its partition
-``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``         north  M5      beam 0 at x = 64.8 to 66.8, beam 7 at
-                                                                   826.2 to 828.2, each above its partition
-``clk``                                             north  M5      x = 432.0
-``rst_n``, ``smp_valid``, ``smp_up``,               north  M5      x = 429.0 to 432.8
+``smp_data[24b+23:24b]``, lane b                    north  M5      lane 0 at x = 93.5 to 95.7, lane 7 at
+                                                                   757.8 to 760.0, each above its partition
+``scan_in[4b+3:4b]``, ``scan_out[4b+3:4b]``         north  M5      beam 0 at x = 64.5 to 66.5, beam 7 at
+                                                                   816.8 to 818.8, each above its partition
+``clk``                                             north  M5      x = 426.8
+``rst_n``, ``smp_valid``, ``smp_up``,               north  M5      x = 423.9 to 427.6
 ``seed_valid``, ``seed_data[31:0]``
-``scan_en``, ``scan_in[34:32]``                     north  M5      x = 451.7 to 452.0
-``scan_out[34:32]``                                 north  M5      x = 430.5 to 431.5
-``pt_valid``, ``pt_data[63:0]``, ``pt_ready``       south  M5      x = 431.2 to 437.5
-``ring_clk``, ``ring_rst_n``, ``ring_in_*``         west   M4      y = 208.5 to 213.4
-``ring_out_*``                                      east   M4      y = 208.5 to 213.2
+``scan_en``, ``scan_in[34:32]``                     north  M5      x = 446.5 to 446.8
+``scan_out[34:32]``                                 north  M5      x = 425.3 to 426.3
+``pt_valid``, ``pt_data[63:0]``, ``pt_ready``       south  M5      x = 426.1 to 432.3
+``ring_clk``, ``ring_rst_n``, ``ring_in_*``         west   M4      y = 204.2 to 209.1
+``ring_out_*``                                      east   M4      y = 204.2 to 208.9
 ``VDD``, ``VSS``                                    above  M9      section 8
 ==================================================  =====  ======  ===========================================
 
@@ -170,28 +175,27 @@ each register midway between its early and late arrival.
 =================================================  =================  ========  =================  ==========
 Quantity                                           SS                 TT        FF                 Run
 =================================================  =================  ========  =================  ==========
-mean ``clk`` arrival at the top's registers        408.5 ps           311.4 ps  257.9 ps           T16
-mean ``ring_clk`` arrival at the top's registers   440.4 ps           337.0 ps  281.2 ps           T16
-``clk`` port registers from the mean, worst        28.1 ps                                         T16
-``ring_clk`` port registers from the mean, worst   25.4 ps                                         T16
-latest ``clk`` sink, flat across both levels       463.8 ps                     292.6 ps           T16 on P9
-``clk`` skew, flat, every flop and SRAM clock pin  125.0 ps (open)              67.4 ps            T16 on P9
-arrival at the eight partition ``clk`` pins        212.2 to 228.8 ps            144.9 to 159.4 ps  T16 on P9
-arrival at the 32 SRAM clock pins                  390.1 to 409.5 ps            258.9 to 280.9 ps  T16 on P9
-``clk`` clock tree path of the SS timing model     188.8 to 420.0 ps                                   T15H
+mean ``clk`` arrival at the top's registers        409.4 ps           312.1 ps  258.3 ps           T16E
+mean ``ring_clk`` arrival at the top's registers   440.4 ps           337.0 ps  281.2 ps           T16E
+``clk`` port registers from the mean, worst        24.8 ps                                            T16E
+``ring_clk`` port registers from the mean, worst   25.4 ps                                            T16E
+latest ``clk`` sink, flat across both levels       442.1 ps                     292.6 ps           T16E on P9
+``clk`` skew, flat, every flop and SRAM clock pin  88.8 ps                      58.0 ps            T16E on P9
+arrival at the eight partition ``clk`` pins        212.2 to 228.8 ps            144.9 to 159.4 ps  T16E on P9
+arrival at the 32 SRAM clock pins                  390.0 to 409.5 ps            258.9 to 280.9 ps  T16E on P9
+``clk`` clock tree path of the SS timing model     187.3 to 426.8 ps                                   T16E
 =================================================  =================  ========  =================  ==========
 
-The mean arrivals are those that the stand-alone SDCs of T16 record in
-their headers (``build/views_t16``), the port registers' offsets the
-sign-off command's (run T16, ``clocks`` item ``port_skew``), both on the
+The mean arrivals are those that the stand-alone SDCs of T16E record in
+their headers (``build/views_t16e``), the port registers' offsets the
+sign-off command's (run T16E, ``clocks`` item ``port_skew``), both on the
 top with the partition's timing view, and they include the ``BUFx2_ASAP7_75t_R`` that the constraints
 put on the clock port (section 4.3). The next four are the flat clock
 script's, on both levels' netlists and parasitics, and the clock arrival
 report of the views lists every pin. The script reads a partition's pin at
 the input of the partition's root clock buffer, just behind the pin. The last
-row is the minimum and maximum insertion that the block's Liberty view of
-T15H gives its ``clk`` pin; it was not read again on T16. The flat skew of
-T16 at SS is over the plan's 100 ps (section 1).
+row is the minimum and maximum rising insertion that the block's SS Liberty
+view of T16E gives its ``clk`` pin.
 
 4.3  Port budgets
 -----------------
@@ -297,8 +301,8 @@ Chains                       Clock         Flops        Polarity       Ports
 34                           ``ring_clk``  1,223        inverting      north center
 ===========================  ============  ===========  =============  ==========================================
 
-The lengths and polarities are those of run T16 on P9 (the same as T15H on
-P8), traced through the routed netlist and measured by the scan shift simulation, which shifts all
+The lengths and polarities are those of run T16E on P9 (the same as T16 and
+as T15H on P8), traced through the routed netlist and measured by the scan shift simulation, which shifts all
 33,592 flops correctly in 8,820 cycles at 10 ns. An inverting chain delivers
 the complement of the bits shifted in. Chain k of a partition is chain 4b+k of
 the block. The flow writes the flop order of the partition's chains to
@@ -313,15 +317,16 @@ cycle and hold on the chains rest on the static timing of the ``shift`` mode.
 
 The block has one supply, VDD and VSS, at 0.7 V nominal. Its supply pins are
 its M9 straps, on which the SoC grid lands. M8 below them carries only power,
-and signals use M1 to M7. The straps of run T15H are as follows.
+and signals use M1 to M7. The straps of run T16 (the final run's grid, read
+from its DEF; the ECO does not touch the grid) are as follows.
 
 =====  ===  ==========  ==========  =====  ===================================================================
 Layer  Net  Direction   Width (um)  Count  Position (um)
 =====  ===  ==========  ==========  =====  ===================================================================
-M9     VDD  vertical    1.6         22     x = 13.47 + 40k (k = 0 to 21), y = 0.53 to 221.14
-M9     VSS  vertical    1.6         22     x = 10.27 + 40k (k = 0 to 21), y = 0.53 to 221.14
-M8     VDD  horizontal  1.6         11     y = 8.74 + 20k (k = 0 to 10), x = 3.70 to 857.45
-M8     VSS  horizontal  1.6         11     y = 5.54 + 20k (k = 0 to 10), x = 3.00 to 856.74
+M9     VDD  vertical    1.6         21     x = 13.47 + 40k (k = 0 to 20), y = 0.53 to 216.82
+M9     VSS  vertical    1.6         22     x = 10.27 + 40k (k = 0 to 21), y = 0.53 to 216.82
+M8     VDD  horizontal  1.6         11     y = 8.74 + 20k (k = 0 to 10), x = 3.70 to 846.65
+M8     VSS  horizontal  1.6         11     y = 5.54 + 20k (k = 0 to 10), x = 3.00 to 851.07
 =====  ===  ==========  ==========  =====  ===================================================================
 
 The block's static IR drop limit is 3% of the supply on each rail, with 2.5 mW
@@ -334,30 +339,31 @@ measured figures are as follows.
 ===========================================  ==========================  ======
 Item                                         Figure                      Run
 ===========================================  ==========================  ======
-power, workload activity                     238.01 mW                   T16
+power, workload activity                     238.00 mW                   T16E
 power of one partition                       28.56 mW                    P9
 IR drop inside a partition (limit 1.0%)      0.33%                       P9
-IR drop at the top (limit 2.0%)              0.83% VDD, 0.74% VSS        T16
+IR drop at the top (limit 2.0%)              0.83% VDD, 0.74% VSS        T16E
 ===========================================  ==========================  ======
 
 The top's figure is the project's own check ``top_ir_drop``, which spreads each
 partition's current along its M5 straps. The sign-off command's IR item joins
-each partition at one row of nodes and reads 2.97% on VDD and 3.07% on VSS on
-the same database (T15H: 3.76% and 3.81%), and it stays open with a reason that names the tool.
+each partition at one row of nodes and reads 2.97% on VDD and 3.07% on VSS on the
+same database (T15H: 3.76% and 3.81%), and it stays open with a reason that names the tool.
 
 9  Limits of the timing abstract
 ================================
 
 The Liberty views describe the block from its pins. Without derates the SS
-view of run T15H lies within 6 ps of flat timing across both levels on every
-input constraint and on the latest clock-to-output time of the ports compared
-(run record ``views``). The TT and FF views and the partition's view were not
-compared. The views leave out the items below.
+view of run T16E lies within 6.1 ps of flat timing across both levels on
+every input constraint and on the latest clock-to-output time of the 20
+ports compared (``make views-accuracy``, run record ``views``). The TT and
+FF views and the partition's view were not compared. The views leave out
+the items below.
 
 - Every path inside the block. These are checked by the block's sign-off and
   by flat timing across both levels with each level's netlist and parasitics,
-  which on run T15H with P8 gives setup +13.7 ps at SS and hold +2.1 ps at FF
-  in both modes.
+  which on run T16E with P9 gives setup +10.2 ps at SS and hold +2.1 ps at FF
+  and +0.2 ps at SS in both modes.
 - The ``shift`` mode. The views are written from the functional SDC, in which
   ``scan_en`` is held at 0, so scan shift at the SoC must be timed with the
   stand-alone ``shift`` SDC, the netlists and the SPEF.
@@ -368,12 +374,12 @@ compared. The views leave out the items below.
   pins with its own clock driver and must not add the insertion of section 4.2
   again.
 - The 5% OCV derates. A constraint arc of the view takes no derate, so
-  against flat timing with the derates the SS view of run T15H is 26 to 51 ps
+  against flat timing with the derates the SS view of run T16E is 22 to 50 ps
   lenient on every input. The SoC must keep that margin on the inputs or
   derate the view's constraints.
 - Early output times. The view has one clock-to-output table for each
   output, taken from the latest path, so its earliest output time is 19 to
-  27 ps late on run T15H, which is lenient on hold at the receiver.
+  30 ps late on run T16E, which is lenient on hold at the receiver.
 - Clock uncertainty, which the SoC's constraints add, and coupling between
   nets, which OpenSTA does not analyse in this flow.
 - An accurate SRAM. ``fakeram_256x64`` has a typical view only, which the

@@ -126,3 +126,43 @@ the plan's 10 ps window in every partition. An excerpt for u_channel_0
    u_channel_0/u_bank_1/u_macro/clk         406.6      -2.0     279.8      +2.0
    u_channel_0/u_bank_2/u_macro/clk         407.6      -0.7     273.4      -4.2
    u_channel_0/u_bank_3/u_macro/clk         407.8      -0.8     280.9      +3.1
+
+Runs T16E and P9
+----------------
+
+The report was made again for run T16E, T16 after the ECO stage's clock
+balance (record ``top_eco``), with the same partition run::
+
+   make -j1 views VIEWS_DIR=build/views_t16e TOP_BUILD=build/kolding_feu_t16n \
+        CHANNEL_BUILD=build/feu_channel_p9 TOP_RUN=T16E CHANNEL_RUN=P9 \
+        CHANNEL_LEF=build/feu_channel_p9/views/feu_channel.lef \
+        CHANNEL_LIB=build/feu_channel_p9/views/feu_channel_ss.lib \
+        CHANNEL_LIB_FF=build/feu_channel_p9/views/feu_channel_ff.lib \
+        CHANNEL_ARRIVAL=build/feu_channel_p9/final/clock_arrival.rpt \
+        CHANNEL_GDS=build/feu_channel_p9/final/feu_channel.gds
+
+with ``-o`` for the databases of both levels up to T16E's final stage, so
+that make takes them as they are.
+
+======  =========  ===============  ==========  =========  ===================================================
+Corner  Insertion  Limit            Earliest    Skew       Latest sink
+======  =========  ===============  ==========  =========  ===================================================
+SS      442.1 ps   600 ps, 100 ps   353.2 ps    88.8 ps    ``u_pair_solver/gen_beam[1].gen_entry[3].payload[31]$_DFF_P_``
+FF      292.6 ps   600 ps, 100 ps   234.5 ps    58.0 ps    ``u_channel_0/u_sequencer/results[445]$_DFFE_PP_``
+======  =========  ===============  ==========  =========  ===================================================
+
+Both corners are within the limits. The earliest sink at SS is now a
+partition register of beam 7; the latest is still in a pair solver entry
+tree, 21.7 ps earlier than on T16. The partition pins and the SRAM clock
+pins move by 0.1 ps at most from T16 (212.2 to 228.8 ps at SS, 144.9 to
+159.4 ps at FF; SRAM pins 390.0 to 409.5 ps at SS, -2.0 to +1.2 ps and
+-4.3 to +3.1 ps from their partition's flop mean), since the ECO changes no
+cell on the trunk. Excerpt for
+u_channel_0 (``build/views_t16e/clock_arrival.rpt``)::
+
+   pin                                         SS    offset        FF    offset
+   u_channel_0/clk                          228.8      +6.8     159.4      +6.0
+   u_channel_0/u_bank_0/u_macro/clk         409.5      +1.1     276.8      -0.9
+   u_channel_0/u_bank_1/u_macro/clk         406.6      -2.0     279.8      +2.0
+   u_channel_0/u_bank_2/u_macro/clk         407.6      -0.7     273.3      -4.2
+   u_channel_0/u_bank_3/u_macro/clk         407.8      -0.8     280.9      +3.1

@@ -286,3 +286,39 @@ is +0.2 ps, 20.9 ps below T15H's: its worst paths run from the south
 station of beam 3 into the ring node's capture registers in the central
 section (``flat_timing/SS_func.rpt``), which capture late for the same
 reason.
+
+Own checks on run T16E
+----------------------
+
+``make -k flat-timing flat-clock hold-vt-top channel-width scan-sim-top
+top-ir-drop top-ir-lumped`` ran on run T16E's final netlist, SPEF and
+database with P9's final netlist, SPEF and views
+(``CHECK_DIR=build/checks_t16e``, ``GATE_BUILD=build/gate_sim_t16e``,
+``TOP_CHAINS=build/kolding_feu_t16/scan/chains.txt``, the chains of T16's
+scan stage, which the ECO does not change;
+``TOP_POWER=build/signoff/kolding_feu_t16e/power/instances.tsv``). The
+partition's checks on P9 are as for T16 above.
+
+==========================  ==================================================  =======
+Key                         Figure                                              Verdict
+==========================  ==================================================  =======
+flat_setup                  +10.2 ps at SS, func (+72.1 ps in shift)            PASS
+flat_hold                   +0.2 ps at SS, +2.1 ps at FF, both modes            PASS
+flat_clock_insertion        442.1 ps at SS, 292.6 ps at FF                      PASS
+flat_clock_skew             88.8 ps at SS, 58.0 ps at FF                        PASS
+hold_buffer_area_top        7.72%, 7,683 buffers                                PASS
+vt_mix_top                  13.58% SLVT                                         PASS
+channel_width               10.064 um                                           PASS
+scan_shift_top              35 chains, 33,592 flops                             PASS
+top_ir_drop                 0.83% VDD, 0.74% VSS (spread); 2.97% and 3.07%      PASS
+                            with the command's lumped model, listed apart
+==========================  ==================================================  =======
+
+The clock skew at SS runs from a partition register of beam 7 (353.2 ps)
+to a pair solver entry register (442.1 ps); at FF from a pair solver
+register (234.5 ps) to a partition register (292.6 ps). The top flops now
+face the partitions' port flops within -15.9 to +18.2 ps at SS (T16: -35.7
+to +18.2 ps). Flat hold at SS stays +0.2 ps, on the same path as T16's
+(south station 3 into the ring node's capture registers), since neither
+end's clock changed; south station 3 runs +9.8 ps late against its target
+and has no faster pad left.

@@ -9,7 +9,7 @@ on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
 sign-off command recorded (``--record``) for the last run of each level made with it, P9
-and T16.
+and T16E.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -88,6 +88,10 @@ T16   kolding_feu  GDS, sign-off    frozen, on P9 views,       +20.5      0     
                                     smaller strip, SLVT                                                           OPEN: mutants, ir     top_signoff
                                     chains, roots moved off                                                       (tool), slew, clock
                                     the M5 straps                                                                 slew
+T16E  kolding_feu  ECO, GDS,        T16 routed; clock tree     +20.9      0            +2.1     0         0       flat skew 88.8 ps;    top_eco,
+                   sign-off         balanced again by 105                                                         SIGNOFF OPEN:         top_signoff
+                                    flavour swaps                                                                 mutants, ir (tool),
+                                                                                                                  slew, clock slew
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

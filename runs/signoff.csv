@@ -20,11 +20,11 @@ kolding_feu,core_area_um2,184498
 kolding_feu,die_area_um2,185537
 kolding_feu,excepted_endpoints,6788
 kolding_feu,exceptions,13
-kolding_feu,hold_slack_ns,0.002241
+kolding_feu,hold_slack_ns,0.002079
 kolding_feu,max_delays_ns,1
 kolding_feu,period_ns,1
-kolding_feu,power_mw,238.005
-kolding_feu,setup_slack_ns,0.020525
+kolding_feu,power_mw,238.003
+kolding_feu,setup_slack_ns,0.020863
 kolding_feu,synth_cells,22963
 kolding_feu,timed_endpoints,50851
 kolding_feu,wire_length_um,956402

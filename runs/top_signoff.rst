@@ -348,3 +348,46 @@ check's spread model (``top_ir_drop``) reads 0.83% and 0.74% (record
 are SLVT already, so the ECO stage's swaps cannot mend them, and the
 clock pins are the leaves of one pair solver entry tree, which the flow
 does not judge at TT. Neither has had a repair attempt yet.
+
+Top-level sign-off: run T16E
+----------------------------
+
+Run T16E (record ``top_eco``: T16's routed database after the ECO stage's
+clock balance, 105 flavour swaps, no new cell) is judged by ``signoff run
+signoff/kolding_feu.toml -D build=build/kolding_feu_t16n -D
+channel=build/feu_channel_p9 -D
+channel_report=build/signoff/feu_channel_p9/report.json --out
+build/signoff/kolding_feu_t16e -j 8 --record`` (57 minutes, beside the own
+checks and the views): SIGNOFF OPEN, 25 checks passed and four open, each
+on a row of ``signoff/pending`` (mutants, ir, clocks, electrical);
+``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had
+nothing to judge. Its figures are in ``runs/signoff.csv``. An earlier run on
+the attempt with slew repeaters (``build/signoff/kolding_feu_t16z``,
+stopped after its routing item) failed the routing check on three
+corner-spacing markers, and is not a sign-off of T16E.
+
+==============  ==========================================  ==========================================
+Check           T16                                         T16E
+==============  ==========================================  ==========================================
+slack setup SS  +20.5 ps                                    +20.9 ps
+slack hold FF   +2.2 ps, both modes                         +2.1 ps, both modes
+clock skew      99.8 ps (the command's reading)             54.7 ps
+port skew       clk 28.1 ps at SS (57.3 ps in shift)        clk 24.8 ps at SS (34.2 ps in shift)
+electrical      3 pins over 320 ps at SS (worst 336.4 ps),  the same 3 pins (336.4 ps), 2 at TT and
+                2 at TT and FF: open                        FF: open
+clocks          clock slew 65.05 ps at TT on 6 of 9,852     clock slew 64.109 ps at TT on 5 of 9,852
+                pins: open                                  pins: open
+routing         pass, 0 shorts, 0 opens, 0 violations       pass, 0 shorts, 0 opens, 0 violations
+drc             none in the 379 windows drawn               none in the 379 windows drawn
+ir              2.97% VDD, 3.07% VSS (lumped): open,        2.97% VDD, 3.07% VSS (lumped): open,
+                ``tool:``                                   ``tool:``
+mutants         24 of 30, 19 of 20: open                    24 of 30, 19 of 20 (the same draw): open
+goals           die 185,537 um2: pass                       die 185,537 um2: pass
+power           238.01 mW                                   238.00 mW
+==============  ==========================================  ==========================================
+
+The clock balance took the command's clock skew from 99.8 to 54.7 ps and
+the flat own check's from 125.0 to 88.8 ps at SS. The clock slew item stays
+open on the one pair solver leaf whose slew is its wire's, and the data
+slew item on the three long single-load wires; record ``top_eco`` gives the
+attempts on each.

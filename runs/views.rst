@@ -159,8 +159,8 @@ Flat clock arrival, SS and FF together     243 and 246 s   4.8 GB each
 Flat comparison session at SS              279 s           4.3 GB
 =========================================  ==============  ============
 
-The comparison was a one-off pair of OpenSTA sessions and is not kept in
-the repository. Not done: the partition's Liberty was not written again
+The comparison was then a one-off pair of OpenSTA sessions, not kept in
+the repository (it is now the target ``views-accuracy``, below). Not done: the partition's Liberty was not written again
 (it is P8's, from ``channel-views``), the partition's model was not
 compared with its own flat timing, and the TT and FF models were not
 compared at all. The standalone SDC is checked for a clean read, not for
@@ -177,3 +177,36 @@ standalone read check (``CHECK standalone_sdc PASS``, two clocks on the
 top's netlist, one on the partition's). The comparison of the SS model
 with flat timing above was made on T15H and P8 only and was not repeated
 on T16.
+
+Views of runs T16E and P9
+-------------------------
+
+``make views`` wrote the views of T16E on P9 into ``build/views_t16e``
+(command in record ``clock_arrival``), as for T16: both levels' GDS, DEF,
+LEF, netlist, Liberty at SS, TT and FF one corner a session, SPEF for each
+corner and an SDC for each mode. All four SDCs pass the standalone read
+check (two clocks on the top's netlist, one on the partition's).
+
+The comparison of the SS model with flat timing is now part of ``make
+views`` (``views-accuracy``: ``scripts/model_accuracy.tcl`` for the two
+sessions, ``scripts/model_accuracy.py`` for the wrapper netlist and the
+table), and ``make views-accuracy-bad`` shows the table stop when one side
+lacks a port (``ports differ between the two sides: [('none',
+'pt_ready'), ('ocv', 'pt_ready')]``). On T16E it gives
+(``build/views_t16e/accuracy/model_accuracy.rpt``, model minus flat, ps):
+
+==================================  ====================  ====================
+Ports compared (20, as for T15H)    Without derates       With the 5% derates
+==================================  ====================  ====================
+inputs, setup constraint            -0.4 to +5.9          -49.7 to -22.2
+inputs, hold constraint             -6.1 to -0.5          -43.5 to -29.4
+outputs, latest clock-to-output     -1.1 to -0.4          -1.2 to -0.4
+outputs, earliest clock-to-output   +20.1 to +30.1        +19.1 to +28.6
+==================================  ====================  ====================
+
+As on T15H, the model is within 6.1 ps of flat timing without derates on
+every input constraint and on the latest output time; its earliest output
+time is 20 to 30 ps late, and with the derates it is 22 to 50 ps lenient on
+every input, since a constraint arc takes no derate. None of the compared
+paths reaches an SRAM. The TT and FF models and the partition's model were
+not compared.

@@ -9,29 +9,31 @@ eight copies of the hardened channel partition `feu_channel` (four
 `fakeram_256x64` SRAMs each, 32 in all) in a row, with the register ring node
 and the pair solver in a central section.
 
-<img src="runs/kolding_feu_route.png" width="640" alt="Routed top, run T16: partitions in a row, central section in the middle, station bands at the edges">
+<img src="runs/kolding_feu_route.png" width="640" alt="Routed top, run T16E: partitions in a row, central section in the middle, station bands at the edges">
 
 ## Status
 
 No release has been made. Release 1.0 waits for one `make signoff` run from a
-clean checkout, which has not been made.
+clean checkout, which has not been made: its stages take longer than a
+working session on this machine (`doc/flow.rst`, section 2).
 
 - The partition is signed off: run P9 gives SIGNOFF PASS (27 checks) on the
   54% outline, at 15,992 um2 of die.
-- The top on P9's views (run T16, 853.6 x 217.4 um, 185,537 um2) is routed
-  to GDS with no router violation left and has a full sign-off run:
-  SIGNOFF OPEN (25 checks pass) on four rows of `signoff/pending`: the
-  mutant draw, the `ir` item (`tool:`, the command's lumped model of a
-  partition), data slew at three pins and clock slew at TT on six pins,
-  the last two new with T16 and not yet repaired.
-- Own checks on T16 and P9 pass except `flat_clock_skew` (125.0 ps at SS
-  against 100 ps), which is open: the central section's clock ends 34.1 ps
-  late against the stations once extracted.
+- The top on P9's views (run T16E: T16's routed database, 853.6 x 217.4 um,
+  185,537 um2, after the ECO stage's clock balance by 105 flavour swaps)
+  has a full sign-off run: SIGNOFF OPEN (25 checks pass) on four rows of
+  `signoff/pending`: the mutant draw, the `ir` item (`tool:`, the command's
+  lumped model of a partition), data slew at three pins (336.4 ps against
+  320 ps; three attempts recorded) and clock slew at TT on five sinks of
+  one clock leaf (64.1 ps against 60 ps; five attempts recorded).
+- Every own check passes on T16E and P9, flat clock skew included (88.8 ps
+  at SS, 58.0 ps at FF).
 - `signoff/pending` lists every open item with its figure and run.
 
 The RTL is frozen at commit `beab8e4`. The partition's figures come from
 commit `ff1290f` (run P9); the top's from commit `dee51e7` (T16 to global
-routing) and `dca0415` (T16 from detailed routing on).
+routing), `dca0415` (T16's detailed routing) and `643862c` (T16E's ECO
+stage onward).
 
 ## Targets and results
 
@@ -49,15 +51,17 @@ the run table in `runs/runs.rst`. Sign-off figures are those of the
 | Partition clock latency, skew, port skew | 240 ps, 40 ps, 50 ps | 230.9 ps, 36.8 ps, 21.6 ps | P9 |
 | SRAM clock pins against the flops' mean | 10 ps | -2.4 to +0.7 ps at SS, -4.4 to +2.9 ps at FF | P9 |
 | Partition static IR drop | 1.0% | 0.33% | P9 |
-| Top die | 187,500 um2 | 185,537 um2 (853.632 x 217.350 um) | T16 |
-| Channels between partitions | 12 um | 10.064 um (own check) | T16 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on mutants, `ir` (tool), slew and clock slew | T16 |
-| Top router violations | 0 | 0 | T16 |
-| Top setup and hold, sign-off | 0 | +20.5 ps at SS, +2.2 ps at FF | T16 |
-| Clock insertion and skew, flat | 600 ps, 100 ps | 463.8 ps and 125.0 ps at SS (skew open) | own check, T16 |
-| Static IR drop, top | 2% | 0.83% (own check `top_ir_drop`; the command reads 3.07%) | T16 |
-| Hold buffers | under 10% of cell area | top 7.72%, partition 1.43% | own check, T16 and P9 |
-| SLVT share | 35% of cells | top 13.47%, partition 22.06% | own check, T16 and P9 |
+| Top die | 187,500 um2 | 185,537 um2 (853.632 x 217.350 um) | T16E |
+| Channels between partitions | 12 um | 10.064 um (own check) | T16E |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on mutants, `ir` (tool), data slew and clock slew at TT | T16E |
+| Top router violations | 0 | 0 (T16E keeps T16's wiring) | T16, T16E |
+| Top setup and hold, sign-off | 0 | +20.9 ps at SS, +2.1 ps at FF | T16E |
+| Clock insertion and skew, flat | 600 ps, 100 ps | 442.1 ps and 88.8 ps at SS, 292.6 ps and 58.0 ps at FF | own check, T16E |
+| Clock slew | 60 ps at TT | 64.1 ps on 5 sinks of one leaf (open) | T16E |
+| Data slew | 320 ps | 336.4 ps at SS on 3 pins (open) | T16E |
+| Static IR drop, top | 2% | 0.83% (own check `top_ir_drop`; the command reads 3.07%) | T16E |
+| Hold buffers | under 10% of cell area | top 7.72%, partition 1.43% | own check, T16E and P9 |
+| SLVT share | 35% of cells | top 13.58%, partition 22.06% | own check, T16E and P9 |
 | Chirp pair processing time | 25,600 cycles | 24,131 cycles | bench, P9 |
 | Estimator pass | 560 cycles | 548 cycles | bench, P9 |
 | Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | P9 |
