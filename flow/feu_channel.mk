@@ -19,7 +19,7 @@ CHANNEL_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(op
 CHANNEL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: channel channel-synth channel-floorplan channel-power channel-scan channel-global-place \
-        channel-place channel-views channel-ci channel-check channel-check-flipped channel-early
+        channel-place channel-views channel-route-views channel-ci channel-check channel-check-flipped channel-early
 
 channel: channel-place channel-views
 
@@ -51,7 +51,7 @@ $(CHANNEL_BUILD)/synth/feu_channel.v: $(CHANNEL_RTL) constraints/feu_channel_fun
 define channel_stage
 	mkdir -p $(CHANNEL_BUILD)/$(1)
 	set -o pipefail; CHANNEL_BUILD=$(CHANNEL_BUILD) $(2) \
-	    openroad -exit -no_init -no_splash -threads $(CHANNEL_THREADS) $(CHANNEL_SCRIPTS)/$(1).tcl \
+	    env time -f '$(1)$(3): %e s, %M kB' openroad -exit -no_init -no_splash -threads $(CHANNEL_THREADS) $(CHANNEL_SCRIPTS)/$(1).tcl \
 	    2>&1 | tee $(CHANNEL_BUILD)/$(1)/$(1)$(3).log
 endef
 
@@ -130,6 +130,24 @@ $(CHANNEL_BUILD)/views/feu_channel_%.lib: $(CHANNEL_BUILD)/$(CHANNEL_VIEW_STAGE)
 	$(call channel_stage,views,CORNER=$(shell echo $* | tr a-z A-Z) STAGE=$(CHANNEL_VIEW_STAGE),_$*)
 
 $(CHANNEL_BUILD)/views/feu_channel.lef: $(CHANNEL_BUILD)/views/feu_channel_ss.lib
+
+# Views and clock report of the first routed database, one corner a
+# session. make signoff builds the top on them while the partition's ECO,
+# which routes it again, and its sign-off run go on beside; the top's ECO
+# and final stages then time it on the final views.
+CHANNEL_ROUTE_VIEWS := $(CHANNEL_BUILD)/route_views
+channel-route-views: $(CHANNEL_ROUTE_VIEWS)/feu_channel.lef $(CHANNEL_ROUTE_VIEWS)/feu_channel_ff.lib \
+                     $(CHANNEL_ROUTE_VIEWS)/clock_arrival.rpt
+
+$(CHANNEL_ROUTE_VIEWS)/feu_channel_%.lib: $(CHANNEL_BUILD)/detail_route/feu_channel.odb constraints/feu_channel_func.sdc \
+                                          $(CHANNEL_SCRIPTS)/views.tcl
+	$(call channel_stage,views,CORNER=$(shell echo $* | tr a-z A-Z) STAGE=detail_route VIEW_DIR=$(CHANNEL_ROUTE_VIEWS),_route_$*)
+
+$(CHANNEL_ROUTE_VIEWS)/feu_channel.lef: $(CHANNEL_ROUTE_VIEWS)/feu_channel_ss.lib
+
+$(CHANNEL_ROUTE_VIEWS)/clock_arrival.rpt: $(CHANNEL_BUILD)/detail_route/feu_channel.odb $(CHANNEL_SDC) \
+                                          $(CHANNEL_SCRIPTS)/port_flops.tcl $(CHANNEL_SCRIPTS)/clock_report.tcl
+	$(call channel_stage,clock_report,STAGE=detail_route REPORT_DIR=$(CHANNEL_ROUTE_VIEWS),_route)
 
 # ------------------------------------------------------------------------
 # Checks

@@ -18,6 +18,13 @@ CHANNEL_LIB     ?= $(BUILD)/feu_channel/views/feu_channel_ss.lib
 CHANNEL_LIB_FF  ?= $(BUILD)/feu_channel/views/feu_channel_ff.lib
 CHANNEL_ARRIVAL ?= $(BUILD)/feu_channel/final/clock_arrival.rpt
 CHANNEL_GDS     ?= $(BUILD)/feu_channel/final/feu_channel.gds
+# The ECO and final stages time the partitions on these views. make
+# signoff places and routes the top on the views of the partition's first
+# routed database and gives these the final ones; otherwise they are the
+# same.
+CHANNEL_FINAL_LIB     ?= $(CHANNEL_LIB)
+CHANNEL_FINAL_LIB_FF  ?= $(CHANNEL_LIB_FF)
+CHANNEL_FINAL_ARRIVAL ?= $(CHANNEL_ARRIVAL)
 
 TOP_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC      := constraints/kolding_feu_func.sdc constraints/kolding_feu_shift.sdc
@@ -54,11 +61,14 @@ $(TOP_BUILD)/synth/kolding_feu.v: $(TOP_RTL) constraints/kolding_feu_func.sdc $(
 # OpenROAD stages
 # ------------------------------------------------------------------------
 
-# Each stage reads the previous stage's database and writes its own
+# Each stage reads the previous stage's database and writes its own. A
+# fifth argument 'final' gives the stage the partition's final views.
 define top_run
 	mkdir -p $(TOP_BUILD)/$(1)
-	set -o pipefail; TOP_BUILD=$(TOP_BUILD) CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_LIB=$(CHANNEL_LIB) \
-	    CHANNEL_LIB_FF=$(CHANNEL_LIB_FF) CHANNEL_ARRIVAL=$(CHANNEL_ARRIVAL) $(3) \
+	set -o pipefail; TOP_BUILD=$(TOP_BUILD) CHANNEL_LEF=$(CHANNEL_LEF) \
+	    CHANNEL_LIB=$(if $(5),$(CHANNEL_FINAL_LIB),$(CHANNEL_LIB)) \
+	    CHANNEL_LIB_FF=$(if $(5),$(CHANNEL_FINAL_LIB_FF),$(CHANNEL_LIB_FF)) \
+	    CHANNEL_ARRIVAL=$(if $(5),$(CHANNEL_FINAL_ARRIVAL),$(CHANNEL_ARRIVAL)) $(3) \
 	    env time -f '$(2): %e s, %M kB' openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_SCRIPTS)/$(2).tcl \
 	    2>&1 | tee $(TOP_BUILD)/$(1)/$(2)$(4).log
 endef
@@ -140,20 +150,21 @@ $(TOP_BUILD)/pictures/congestion.png: $(TOP_BUILD)/route/congestion.csv $(TOP_SC
 # tree balanced again by swaps (clock_balance.tcl), then hold buffers, slew
 # repeaters and clock leaf clones, routed among the held wiring
 $(TOP_BUILD)/eco/kolding_feu.odb: $(TOP_BUILD)/route/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/eco.tcl \
-                                $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SDC)
-	$(call top_run,eco,eco)
+                                $(TOP_SCRIPTS)/clock_balance.tcl $(TOP_SDC) \
+                                $(CHANNEL_FINAL_LIB) $(CHANNEL_FINAL_LIB_FF) $(wildcard $(CHANNEL_FINAL_ARRIVAL))
+	$(call top_run,eco,eco,,,final)
 
 # The final stage reads the ECO's database; TOP_FINAL_FROM=route takes the
 # routed database as it is, when the ECO cannot run
 TOP_FINAL_FROM ?= eco
 $(TOP_BUILD)/final/kolding_feu.odb: $(TOP_BUILD)/$(TOP_FINAL_FROM)/kolding_feu.odb $(TOP_TREE_SCRIPTS) $(TOP_SCRIPTS)/final.tcl
-	$(call top_run,final,final,FINAL_FROM=$(TOP_FINAL_FROM))
+	$(call top_run,final,final,FINAL_FROM=$(TOP_FINAL_FROM),,final)
 
 $(TOP_BUILD)/cts/timing_%.rpt: $(TOP_BUILD)/cts/kolding_feu.odb $(TOP_SCRIPTS)/corner_timing.tcl constraints/kolding_feu_%.sdc
 	$(call top_run,cts,corner_timing,TIMING_STAGE=cts TIMING_MODE=$*,_$*)
 
 $(TOP_BUILD)/final/timing_%.rpt: $(TOP_BUILD)/final/kolding_feu.odb $(TOP_SCRIPTS)/corner_timing.tcl constraints/kolding_feu_%.sdc
-	$(call top_run,final,corner_timing,TIMING_STAGE=final TIMING_MODE=$*,_$*)
+	$(call top_run,final,corner_timing,TIMING_STAGE=final TIMING_MODE=$*,_$*,final)
 
 # GDS of the top with the partition's GDS merged in. The technology file
 # finds its LEFs relative to the DEF's folder, or the vias are lost. The

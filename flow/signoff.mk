@@ -7,16 +7,38 @@ SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff signoff-channel signoff-top
 
-# Every level is built to GDS and judged. The partition's sign-off runs
-# beside the top's flow, which needs only the partition's views. A failing
-# run does not stop the next one, so one pass shows every miss, and the
-# target fails at the end.
+# Every level is built to GDS and judged. The top is placed and routed on
+# the views of the partition's first routed database while the partition's
+# ECO (which routes it again), final stage, views and sign-off run go on
+# beside it; the top's ECO and final stages then time the partitions on
+# the final views. A failing run does not stop the next one, so one pass
+# shows every miss, and the target fails at the end. Each step's start and
+# end are appended to $(SIGNOFF_TIMES); each stage's log ends with its own
+# wall time.
+SIGNOFF_TIMES := $(BUILD)/signoff_times.log
+SIGNOFF_VIEWS := CHANNEL_LEF=$(CHANNEL_BUILD)/route_views/feu_channel.lef \
+                 CHANNEL_LIB=$(CHANNEL_BUILD)/route_views/feu_channel_ss.lib \
+                 CHANNEL_LIB_FF=$(CHANNEL_BUILD)/route_views/feu_channel_ff.lib \
+                 CHANNEL_ARRIVAL=$(CHANNEL_BUILD)/route_views/clock_arrival.rpt \
+                 CHANNEL_FINAL_LIB=$(CHANNEL_BUILD)/views/feu_channel_ss.lib \
+                 CHANNEL_FINAL_LIB_FF=$(CHANNEL_BUILD)/views/feu_channel_ff.lib \
+                 CHANNEL_FINAL_ARRIVAL=$(CHANNEL_BUILD)/final/clock_arrival.rpt
+signoff_step = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_TIMES)
+
 signoff:
-	$(MAKE) --no-print-directory channel-final channel-views
+	mkdir -p $(BUILD)
+	$(call signoff_step,start)
 	status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-channel top-final || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks  || status=1; \
+	$(MAKE) --no-print-directory -j2 channel-route-views top-synth && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,partition routed and its first views written: $$r); \
+	$(MAKE) --no-print-directory -j2 $(SIGNOFF_VIEWS) signoff-channel top-route && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,partition signed off and top routed: $$r); \
+	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS) top-final && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,top ECO and final stage: $$r); \
+	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS) signoff-top && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,top signed off: $$r); \
+	$(MAKE) --no-print-directory own-checks && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,own checks: $$r); \
 	exit $$status
 
 signoff-channel: channel-final channel-views

@@ -7,11 +7,15 @@ source flow/feu_channel/settings.tcl
 source flow/feu_channel/port_flops.tcl
 set_thread_count $thread_count
 
-set out $build_dir/final
-read_db $out/$design.odb
+# STAGE=detail_route reports the first routed database, on which the top
+# is built while the partition's ECO runs; REPORT_DIR takes the reports
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
+set out   [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "$build_dir/$stage"}]
+file mkdir $out
+read_db $build_dir/$stage/$design.odb
 read_repair_corners
-read_spef -corner ss $out/$design.spef
-read_spef -corner ff $out/$design.spef
+read_spef -corner ss $build_dir/$stage/$design.spef
+read_spef -corner ff $build_dir/$stage/$design.spef
 
 # Arrivals count from the clk pin: no driving cell, no derates, as the
 # top's trunk and flat sign-off measure them

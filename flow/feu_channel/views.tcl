@@ -22,8 +22,8 @@ set_wire_parasitics
 if {$stage in {floorplan power scan global_place place}} {
     estimate_parasitics -placement
     set_clock_latency $clock_latency [get_clocks clk]
-} elseif {$stage eq "final"} {
-    read_spef $build_dir/final/$design.spef
+} elseif {$stage in {detail_route final}} {
+    read_spef $build_dir/$stage/$design.spef
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
@@ -31,9 +31,12 @@ if {$stage in {floorplan power scan global_place place}} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# VIEW_DIR takes the views of an earlier stage, such as the first routed
+# database on which the top is built while the partition's ECO runs
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 set suffix [string tolower $corner]
-file mkdir $build_dir/views
-write_timing_model -library_name ${design}_$suffix $build_dir/views/${design}_$suffix.lib
+file mkdir $view_dir
+write_timing_model -library_name ${design}_$suffix $view_dir/${design}_$suffix.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
