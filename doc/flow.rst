@@ -15,11 +15,15 @@ targets are listed below.
 Target                                      Result
 ==========================================  ===============================================================================
 ``make signoff``                            both levels from a clean checkout to GDS, the full sign-off run of each (the
-                                            partition's beside the top's flow), then ``make own-checks``
+                                            partition's beside the top's flow), then ``make own-checks`` (section 2)
+``make signoff-times``                      wall time of each stage of the last ``make signoff`` run, from its step log
+                                            ``build/signoff_times.log`` and each stage log's closing line
 ``make views``                              hand-off views of both levels and the clock arrival report in ``build/views/``
 ``make channel-final``                      partition from synthesis through floorplan, scan, placement, clock tree,
                                             routing, ECO, fill, extraction and GDS in ``build/feu_channel/``
 ``make channel-views``                      partition LEF abstract and Liberty at SS, TT and FF, one corner to a session
+``make channel-route-views``                LEF, Liberty at SS and FF and clock arrival report of the partition's first
+                                            routed database, in ``build/feu_channel/route_views/``
 ``make top-cts``                            top on the partition's views in ``build/kolding_feu/``, floorplan to clock trees
 ``make top-global-route``                   global routing with timing repair
 ``make top-route``                          gated-tree roots moved off the M5 straps, detailed routing
@@ -44,24 +48,56 @@ Target                                      Result
 The build folders can be moved by ``CHANNEL_BUILD`` and ``TOP_BUILD``, and
 the top can be built on another partition run by ``CHANNEL_LEF``,
 ``CHANNEL_LIB``, ``CHANNEL_LIB_FF``, ``CHANNEL_ARRIVAL`` and ``CHANNEL_GDS``.
+The top's ECO and final stages read ``CHANNEL_FINAL_LIB``,
+``CHANNEL_FINAL_LIB_FF`` and ``CHANNEL_FINAL_ARRIVAL``, which default to the
+former three.
 The sign-off configurations take another build folder by ``-D build=FOLDER``
 (and, at the top, ``-D channel=FOLDER``).
 
 2  Threads and wall time
 ========================
 
-Every stage runs at a fixed thread count, so a run repeats exactly: 8 for
-the partition's stages, 4 for the top's stages up to global routing and for
-its ECO and final stages, and ``TOP_ROUTE_THREADS`` for the top's detailed
-routing. On this machine (15 cores), the partition takes about an hour to its
-first detailed route and its ECO stage, which routes the partition again,
-about two hours more (run P9). The top's global route stage took 85 minutes
-at 4 threads, its route stage 3 h 14 min at 14 threads (run T16), its ECO
-stage 9 minutes and the final stage with both timing reports about 10
-minutes (T16E); a full sign-off run of the top takes about 40 minutes.
-``make signoff`` runs these one after another, the partition's sign-off
-beside the top's flow, so it needs about nine hours, more than a working
-session here allows: no such run from a clean checkout has been made.
+Every stage runs at a fixed thread count: 8 for the partition's stages, 4
+for the top's stages up to global routing and for its ECO and final stages,
+``TOP_ROUTE_THREADS`` (14) for the top's detailed routing, and ``-j 8`` for
+each sign-off run.
+
+``make signoff`` runs in five steps, each logged with its start and end in
+``build/signoff_times.log`` (``make signoff-times`` prints them with each
+stage's own wall time):
+
+1. the partition through its first detailed route, and that database's LEF,
+   Liberty at SS and FF and clock arrival report
+   (``build/feu_channel/route_views/``), beside the top's synthesis;
+2. the top from floorplan through detailed routing on those views, beside
+   the partition's ECO, final stage, views and full sign-off run;
+3. the top's ECO and final stages, which time the partitions on the final
+   views;
+4. the top's full sign-off run;
+5. the own checks.
+
+The first routed database's views stand in well for the final ones: on P9
+the LEF is the same, every Liberty value lies within 2.07 ps of the final
+view's at SS and 0.81 ps at FF, and the port-flop arrivals within 0.5 ps.
+The SRAM clock pins move by up to 11 ps in the partition's ECO, but the
+top's timing does not see them.
+
+Run R1 (``make signoff`` on a clean clone of commit ``5a9e2c6``, record
+``make_signoff``) gives the stage times on this machine (15 cores). Step 1
+took 36 minutes (partition detailed route 18 minutes at 8 threads). In step
+2 the partition's ECO took 20 minutes, its final stage and views 2.5 and
+its sign-off run 16 (SIGNOFF PASS), so the partition was signed off 74
+minutes after the start, while the top's tree stage (14 minutes) and global
+route stage ran. The top's stages before global routing took 21 minutes.
+For the rest, the last full top run is the guide: its global route stage
+took 85 minutes at 4 threads and its route stage 3 h 14 min at 14 threads
+(T16), its ECO and final stages about 12 minutes (T16E), and its sign-off
+run 57 minutes, of which the ``drc`` item alone took 57 (T16E), and the own
+checks about a quarter of an hour. That puts a whole run near seven hours,
+over the six hours aimed at; the stages that
+hold it back are the top's detailed route, whose last four iterations work
+on one crowded spot of the central section for 96 minutes, and the global
+route stage's repairs, which run on one thread (section 6).
 
 3  Own checks
 =============
@@ -152,7 +188,22 @@ section 3.
   root nets crowd into a few zones. The route stage moves the roots' cells
   off the M5 strap columns and pads them (record ``top_route``, run T16),
   which treats the crowding rather than its cause; the router needed a
-  stubborn-tile iteration to clear the last 25 violations there.
+  stubborn-tile iteration to clear the last 25 violations there. On T16's
+  global route the pair solver's 48 entry gates and their 48 root buffers
+  lie within 15.5 by 9 um (x = 419.6 to 435.1 um, y = 99.9 to 108.8 um),
+  the point FIFO's 31 within 4.5 by 16 um, and a 12 by 11 um window there
+  is 82% full, against 56% for the central section as a whole. Every
+  router marker left after T16's third iteration lay in the central
+  section between x = 423 and 435 um, and iterations 4 to 7, which took
+  the count from 200 to 0, took 96 of the route's 185 minutes, most of it
+  in a few large tiles worked on one thread. Placing each entry's
+  registers together, so that its gated tree is local, would treat the
+  cause; it has not been tried.
+- The top's global route stage repairs slew and timing on one thread: on
+  T16's tree-stage database, its first slew repair (1,367 violations,
+  2,857 buffers) took 22 minutes, its setup repair 2.5 and its first hold
+  repair more than 10 (a timed rerun, stopped after it), so more threads
+  do not shorten it.
 - Most of the top's hold buffers mend scan shift paths inside the central
   section (4,114 of 7,362 drive a scan input there on T15H), whose gated
   and free branches the stock tree builder balances only coarsely.

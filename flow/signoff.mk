@@ -5,7 +5,7 @@
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: signoff signoff-channel signoff-top
+.PHONY: signoff signoff-channel signoff-top signoff-times
 
 # Every level is built to GDS and judged. The top is placed and routed on
 # the views of the partition's first routed database while the partition's
@@ -49,3 +49,8 @@ signoff-top: top-final
 	signoff run signoff/kolding_feu.toml -D build=$(TOP_BUILD) -D channel=$(CHANNEL_BUILD) \
 	    -D channel_report=$(BUILD)/signoff/feu_channel/report.json --out $(BUILD)/signoff/kolding_feu \
 	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Wall time of each stage of the last make signoff run, from its step log
+# and the closing line of each stage's log
+signoff-times:
+	python3 scripts/stage_times.py $(BUILD) $(CHANNEL_BUILD) $(TOP_BUILD)

@@ -391,3 +391,17 @@ the flat own check's from 125.0 to 88.8 ps at SS. The clock slew item stays
 open on the one pair solver leaf whose slew is its wire's, and the data
 slew item on the three long single-load wires; record ``top_eco`` gives the
 attempts on each.
+
+IR item run again on T16E
+-------------------------
+
+The command's ``ir`` item was run again on T16E's database with version
+1.6d (``signoff run signoff/kolding_feu.toml -D
+build=build/kolding_feu_t16n -D channel=build/feu_channel_p9 -D
+channel_report=build/signoff/feu_channel_p9/report.json --only power,ir
+--out build/signoff/kolding_feu_t16e_ir -j 2``, 10 minutes): 238 mW, and a
+drop of 2.9697% on VDD at ``u_channel_5`` and 3.0736% on VSS at
+``u_channel_1``, the full run's figures to the last digit (SIGNOFF PARTIAL,
+the item open on its pending row). Its configuration keys (``signoff help
+layout``, section ``ir``) still offer no way to spread a hardened block's
+current along its straps, so the ``tool:`` row stays.
