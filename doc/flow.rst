@@ -57,7 +57,9 @@ The sign-off configurations take another build folder by ``-D build=FOLDER``
 2  Threads and wall time
 ========================
 
-Every stage runs at a fixed thread count: 8 for the partition's stages, 4
+Every stage runs at a fixed thread count, so that a run repeats nearly
+exactly (a rerun of a partition tree stage changed one cell's mirroring and
+nothing else, record ``make_signoff``): 8 for the partition's stages, 4
 for the top's stages up to global routing and for its ECO and final stages,
 ``TOP_ROUTE_THREADS`` (14) for the top's detailed routing, and ``-j 8`` for
 each sign-off run.

@@ -87,8 +87,10 @@ because with several corners loaded every view would carry the slow corner's
 clock-to-output and hide hold misses at the next level up. The SDC is read
 without a driving cell on the clock ports, because ``write_timing_model`` would
 count that cell (about 25 ps) into every arc, and the next level's clock tree
-drives the pin. The partition's Liberty and LEF views are the ones that the top
-was built on. The abstract blocks every layer that the block uses over its
+drives the pin. The partition's Liberty and LEF views are its final ones, on
+which the top's ECO and final stages time it; ``make signoff`` places and
+routes the top on the views of the partition's first routed database, whose
+LEF is the same. The abstract blocks every layer that the block uses over its
 whole outline, so nothing can be routed across the block, and it carries the
 signal pins and the M9 supply pins.
 

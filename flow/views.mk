@@ -40,8 +40,10 @@ views-clock: $(VIEWS_DIR)/clock_arrival.rpt
 # Partition: layout, netlist and parasitics of the routed run
 # ------------------------------------------------------------------------
 
-# The Liberty and LEF are the views that the top was built on, written
-# one corner to a session by channel-views
+# The Liberty and LEF are the partition's final views, written one corner
+# to a session by channel-views, on which the top's ECO and final stages
+# time it (make signoff places and routes the top on the first routed
+# database's views, whose LEF is the same)
 $(addprefix $(CHANNEL_HANDOFF)/feu_channel,.gds .def .v): $(CHANNEL_HANDOFF)/%: $(CHANNEL_BUILD)/final/%
 	mkdir -p $(@D)
 	cp $< $@

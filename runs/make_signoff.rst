@@ -80,7 +80,12 @@ R1's partition is a new run of the committed partition flow, not a copy of
 P9: its placement equals P9's to the digit (HPWL 182,559.6 um after
 detailed placement), but its tree stage gave one SRAM clock pin
 (``u_bank_0/u_macro``) a BUFx12f branch at +0.7 ps where P9's tree has a
-BUFx4 leaf at -1.0 ps, so its databases differ from P9's from there on. Its
+BUFx4 leaf at -1.0 ps, so its databases differ from P9's from there on. P9's tree stage ran
+before commit ``dee51e7`` changed the SRAM clock sizing script, so the
+difference says nothing of the flow's repeatability. The tree stage run again on R1's placed database
+(``build/det_cts``, 8 threads) gave the same report, latencies and skews to
+the digit, but its closing detailed placement mirrored 15,878 cells where
+R1's mirrored 15,879, so the stage does not repeat bit for bit. Its
 sign-off run (``build/signoff/feu_channel``, -j 8, 16 minutes) gives
 SIGNOFF PASS, 27 checks passed:
 
