@@ -90,13 +90,15 @@ took 36 minutes (partition detailed route 18 minutes at 8 threads). In step
 2 the partition's ECO took 20 minutes, its final stage and views 2.5 and
 its sign-off run 16 (SIGNOFF PASS), so the partition was signed off 74
 minutes after the start, while the top's tree stage (14 minutes) and global
-route stage ran. The top's stages before global routing took 21 minutes.
-For the rest, the last full top run is the guide: its global route stage
-took 85 minutes at 4 threads and its route stage 3 h 14 min at 14 threads
-(T16), its ECO and final stages about 12 minutes (T16E), and its sign-off
-run 57 minutes, of which the ``drc`` item alone took 57 (T16E), and the own
-checks about a quarter of an hour. That puts a whole run near seven hours,
-over the six hours aimed at; the stages that
+route stage ran. The top's stages before global routing took 19 minutes
+and its global route stage 74 minutes at 4 threads. R1 was stopped in the
+eighth iteration of the top's detailed route, with 54 markers left, when
+the working session had to close, 5 h 11 min after its start. For the rest,
+the last full top run is the guide: its route stage took 3 h 14 min at 14
+threads (T16), its ECO and final stages about 12 minutes (T16E), and its
+sign-off run 57 minutes, of which the ``drc`` item alone took 57 (T16E),
+and the own checks about a quarter of an hour. That puts a whole run near
+6 h 45 min, over the six hours aimed at; the stages that
 hold it back are the top's detailed route, whose last four iterations work
 on one crowded spot of the central section for 96 minutes, and the global
 route stage's repairs, which run on one thread (section 6).
@@ -198,7 +200,9 @@ section 3.
   router marker left after T16's third iteration lay in the central
   section between x = 423 and 435 um, and iterations 4 to 7, which took
   the count from 200 to 0, took 96 of the route's 185 minutes, most of it
-  in a few large tiles worked on one thread. Placing each entry's
+  in a few large tiles worked on one thread. In run R1 the same spot held
+  486 of the 514 markers left after the third iteration, and 54 were left
+  after the seventh (record ``make_signoff``). Placing each entry's
   registers together, so that its gated tree is local, would treat the
   cause; it has not been tried.
 - The top's global route stage repairs slew and timing on one thread: on

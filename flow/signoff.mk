@@ -23,7 +23,10 @@ SIGNOFF_VIEWS := CHANNEL_LEF=$(CHANNEL_BUILD)/route_views/feu_channel.lef \
                  CHANNEL_FINAL_LIB=$(CHANNEL_BUILD)/views/feu_channel_ss.lib \
                  CHANNEL_FINAL_LIB_FF=$(CHANNEL_BUILD)/views/feu_channel_ff.lib \
                  CHANNEL_FINAL_ARRIVAL=$(CHANNEL_BUILD)/final/clock_arrival.rpt
-signoff_step = echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_TIMES)
+# A dry run (make -n) runs the recipe's shell line too, since it calls make,
+# so it writes nothing to the step log
+SIGNOFF_DRY  := $(findstring n,$(firstword -$(MAKEFLAGS)))
+signoff_step = $(if $(SIGNOFF_DRY),true,echo "$$(date -u '+%F %T') $(1)" >> $(SIGNOFF_TIMES))
 
 signoff:
 	mkdir -p $(BUILD)

@@ -14,19 +14,27 @@ signoff-times`` (``scripts/stage_times.py``), which reads the step log
 ``build/signoff_times.log`` and the wall-time line that closes each stage's
 log.
 
-This record was written while the top's global route stage of R1 was
-running; the top's later stages, its sign-off run and the own checks had
-not run yet, and their times below are those of earlier runs, marked so.
+R1 did not end: it was stopped at 20:15 UTC, 5 h 11 min after its start,
+early in the eighth iteration of the top's detailed route, because the
+working session had to close. The top's later stages, its sign-off run and the own
+checks did not run, and the times given for them below are those of
+earlier runs, marked so.
 
 Steps
 ~~~~~
+
+R1's step log also holds five lines stamped 17:20:37 to 17:20:39, one for
+each step, which are not R1's: a dry run (``make -n signoff``) in the same
+clone wrote them, because make runs a recipe line that calls make even in a
+dry run. The step log now skips its lines in a dry run (commit after
+``5a9e2c6``); the table below leaves those lines out.
 
 ====  ================================================  ==================  ===========  ==================
 Step  Work                                              Ended (UTC)         Wall time    Result
 ====  ================================================  ==================  ===========  ==================
 1     partition to first detailed route, its route      15:40:40            36.4 min     done
       views; top synthesis beside it
-2     partition ECO, final, views, sign-off run; top    running             --           partition: SIGNOFF
+2     partition ECO, final, views, sign-off run; top    stopped at 20:15    --           partition: SIGNOFF
       floorplan to detailed route on the route views                                     PASS at 16:18:12
 3     top ECO and final stages on the final views       not started         --           --
 4     top sign-off run                                  not started         --           --
@@ -63,15 +71,44 @@ feu_channel views SS                   16:01:42             0.4       1.2       
 feu_channel views TT                   16:02:02             0.3       1.0         8
 feu_channel views FF                   16:02:23             0.3       1.0         8
 feu_channel sign-off run               16:18:12             16.0      --          -j 8
-kolding_feu global_route               running              --        --          4
+kolding_feu global_route               17:14:27             74.3      3.7         4
+kolding_feu route                      stopped at 20:15     --        30.0        14
 =====================================  ===================  ========  ==========  =======
 
 The synthesis logs carry no wall-time line; both syntheses ended within the
-first two minutes. The stages still to come took these times in the last
-full top run: global route stage 85 minutes at 4 threads and route stage 3
-h 14 min at 14 threads (T16), ECO stage 2.3 minutes and final stage with
-both timing reports and the GDS about 10 minutes (T16E), top sign-off run
-57 minutes at ``-j 8`` (T16E).
+first two minutes. The top's global route stage ended with setup at +16.0
+ps and hold at -18.5 ps on global-route parasitics (T16: +7.8 and -14.0
+ps), the hold left to the ECO stage on extracted parasitics as before. The
+stages still to come took these times in the last full top run: route
+stage 3 h 14 min at 14 threads (T16), ECO stage 2.3 minutes and final stage
+with both timing reports and the GDS about 10 minutes (T16E), top sign-off
+run 57 minutes at ``-j 8`` (T16E). R1's route stage first moved root cells of the gated trees off the M5
+strap columns in four rounds (154, 124, 50 and 10 of 610) and routed
+globally again without overflow,
+which took 22.9 minutes (T16: 3.1) because the congestion iterations had
+more to do; its detailed route began at 17:41 and left these markers after
+each iteration:
+
+=========  ==============  ===============  ==============
+Iteration  R1 markers      R1 minutes       T16 markers
+=========  ==============  ===============  ==============
+0          16,662          18.2             16,627
+1          4,067           27.6             3,744
+2          3,752           22.1             3,134
+3          514             20.1             200
+4          297             15.0             47
+5          199             12.4             25
+6          91              9.3              25
+7          54              24.1             0
+8          stopped         --               --
+=========  ==============  ===============  ==============
+
+After R1's third iteration 486 of its 514 markers lay between x = 420 and
+440 um, the crowded middle of the central section (T16: all 200 between x
+= 423 and 435 um). With 54 markers left after its seventh iteration and
+the stage ending after the tenth (``TOP_ROUTE_ITERATIONS``), R1's route
+was not on course to end clean; the central section's crowding is the
+first thing to mend before the next run.
 
 The partition in R1
 ~~~~~~~~~~~~~~~~~~~
@@ -109,8 +146,11 @@ Six hours
 
 The partition is off the critical path: it was signed off 74 minutes after
 the start, before the top's global route stage had ended. What remains is
-the top's chain, about 21 + 85 + 194 + 12 + 57 minutes plus the own checks,
-so the whole run comes to about seven hours, over the six aimed at. The
+the top's chain: in R1, 36 minutes to the route views, 19 from the top's
+floorplan to the end of its tree stage and 74 in its global route stage;
+then about 190 for the route stage (T16), 12 for the ECO and final stages
+and 57 for the sign-off run (T16E), and about 15 for the own checks. The
+whole run comes to about 6 h 45 min, over the six hours aimed at. The
 stages that hold it back are the top's detailed route, whose last four
 iterations spend 96 minutes on the crowded entry trees of the central
 section (T16), the global route stage's slew, setup and hold repairs, which

@@ -92,6 +92,9 @@ T16E  kolding_feu  ECO, GDS,        T16 routed; clock tree     +20.9      0     
                    sign-off         balanced again by 105                                                         SIGNOFF OPEN:         top_signoff
                                     flavour swaps                                                                 mutants, ir (tool),
                                                                                                                   slew, clock slew
+R1    both         make signoff,    clean clone of 5a9e2c6;    +15.0      0            +4.5     0         54      partition SIGNOFF     make_signoff
+                   stopped in top   partition rebuilt, top                                                        PASS in 74 min; top
+                   detailed route   on its route views                                                            stopped after 5.2 h
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
@@ -138,7 +141,10 @@ rebuilds P7 from the same files and passes its full sign-off run. T10
 builds the top on P8's views and is the first routed top: it has a GDS and a
 full sign-off run, which fails on the items in ``signoff/pending``; its
 figures are the sign-off command's, on extracted parasitics, and its DRC
-column counts the router's open violations.
+column counts the router's open violations. R1 is ``make signoff`` on a
+clean checkout; its WNS and hold are its partition's sign-off figures, and
+its DRC column the markers that the top's detailed route had left when the
+run was stopped (record ``make_signoff``).
 
 .. image:: feu_channel_route.png
    :width: 250

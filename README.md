@@ -13,11 +13,13 @@ and the pair solver in a central section.
 
 ## Status
 
-No release has been made. Release 1.0 waits for run R1, `make signoff` on a
-clean checkout of commit `5a9e2c6` (record `runs/make_signoff.rst`): its
-partition half was signed off (SIGNOFF PASS) 74 minutes after the start,
-beside the top's flow, and the whole run takes about seven hours,
-over the six aimed at (`doc/flow.rst`, section 2).
+No release has been made. Release 1.0 waits for a whole `make signoff` run
+from a clean checkout. Run R1 (commit `5a9e2c6`, record
+`runs/make_signoff.rst`) signed off its partition (SIGNOFF PASS) 74 minutes
+after the start, beside the top's flow, and was stopped in the top's
+detailed route after 5 h 11 min, with 54 router markers left in the central
+section's crowded entry trees. A whole run comes to about 6 h 45 min on
+this machine, over the six hours aimed at (`doc/flow.rst`, section 2).
 
 - The partition is signed off: run P9 gives SIGNOFF PASS (27 checks) on the
   54% outline, at 15,992 um2 of die.
