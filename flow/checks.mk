@@ -28,9 +28,11 @@ SESSIONS    := $(MAKE) --no-print-directory -j2
 # All checks
 # ------------------------------------------------------------------------
 
-# A FAIL listed in signoff/pending counts as open
+# A FAIL listed in signoff/pending counts as open. OWN_CHECKS can hold
+# --only TARGET or --without TARGET (each repeatable) to run some of them.
+OWN_CHECKS ?=
 own-checks:
-	python3 scripts/own_checks.py
+	python3 scripts/own_checks.py $(OWN_CHECKS)
 
 # Each check on a bad input. Flat timing and clock get the top's SPEF
 # less one net, the others a database changed in their own session.

@@ -4,6 +4,9 @@
 
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --record
+# The top's sign-off run has the machine to itself but for two one-thread
+# sessions of the own checks beside it
+TOP_SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff signoff-channel signoff-top signoff-times
 
@@ -11,10 +14,12 @@ SIGNOFF_FLAGS ?= --record
 # the views of the partition's first routed database while the partition's
 # ECO (which routes it again), final stage, views and sign-off run go on
 # beside it; the top's ECO and final stages then time the partitions on
-# the final views. A failing run does not stop the next one, so one pass
-# shows every miss, and the target fails at the end. Each step's start and
-# end are appended to $(SIGNOFF_TIMES); each stage's log ends with its own
-# wall time.
+# the final views. The top's sign-off run and the own checks run side by
+# side, but for the top's IR check, which reads the current that the
+# sign-off run's power item writes and so runs last. A failing run does not
+# stop the next one, so one pass shows every miss, and the target fails at
+# the end. Each step's start and end are appended to $(SIGNOFF_TIMES);
+# each stage's log ends with its own wall time.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.log
 SIGNOFF_VIEWS := CHANNEL_LEF=$(CHANNEL_BUILD)/route_views/feu_channel.lef \
                  CHANNEL_LIB=$(CHANNEL_BUILD)/route_views/feu_channel_ss.lib \
@@ -38,10 +43,11 @@ signoff:
 	$(call signoff_step,partition signed off and top routed: $$r); \
 	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS) top-final && r=done || { r=failed; status=1; }; \
 	$(call signoff_step,top ECO and final stage: $$r); \
-	$(MAKE) --no-print-directory $(SIGNOFF_VIEWS) signoff-top && r=done || { r=failed; status=1; }; \
-	$(call signoff_step,top signed off: $$r); \
-	$(MAKE) --no-print-directory own-checks && r=done || { r=failed; status=1; }; \
-	$(call signoff_step,own checks: $$r); \
+	$(MAKE) --no-print-directory -j2 $(SIGNOFF_VIEWS) SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) signoff-top own-checks \
+	    OWN_CHECKS='--without top-ir-drop' && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,top signed off and own checks but the top IR drop: $$r); \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS='--only top-ir-drop' && r=done || { r=failed; status=1; }; \
+	$(call signoff_step,own check of the top IR drop: $$r); \
 	exit $$status
 
 signoff-channel: channel-final channel-views

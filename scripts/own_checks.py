@@ -139,8 +139,14 @@ def run_target(target, extra):
     return result.returncode, verdicts, fallback, log
 
 
-def run_all(bad, extra):
+def run_all(bad, extra, only=None, without=()):
     targets = BAD_TARGETS if bad else TARGETS
+    names = [target for target, _ in TARGETS]
+    for name in (only or []) + list(without):
+        if name not in names:
+            raise SystemExit(f"own_checks.py: no check target {name}")
+    targets = [(target, keys) for target, keys in targets
+               if (only is None or target in only) and target not in without]
     if bad:
         extra = ["CHECK_DIR=build/checks/bad", "BAD_INPUT=1"] + extra
     pending = set() if bad else pending_keys()
@@ -178,6 +184,8 @@ def main():
     parser.add_argument("--bad", action="store_true", help="run each check on its bad input; pass only if all fail")
     parser.add_argument("--merge", nargs="+", metavar=("KEY", "FILE"), help="verdict of one key from figure files")
     parser.add_argument("--drop-net", nargs=2, metavar=("SOURCE", "TARGET"), help="copy a SPEF without one net")
+    parser.add_argument("--only", action="append", metavar="TARGET", help="run this check target only (repeatable)")
+    parser.add_argument("--without", action="append", default=[], metavar="TARGET", help="leave this check target out (repeatable)")
     parser.add_argument("variables", nargs="*", help="VARIABLE=value, passed to every make call")
     arguments = parser.parse_args()
 
@@ -185,7 +193,7 @@ def main():
         return 0 if merge(arguments.merge[0], arguments.merge[1:]) else 1
     if arguments.drop_net:
         return 0 if drop_net(*arguments.drop_net) else 1
-    return 0 if run_all(arguments.bad, arguments.variables) else 1
+    return 0 if run_all(arguments.bad, arguments.variables, arguments.only, arguments.without) else 1
 
 
 if __name__ == "__main__":

@@ -30,6 +30,23 @@ set_max_fanout 32 [current_design]
 
 set_global_route_layers
 
+# ------------------------------------------------------------------------
+# Slew repair on placement estimates
+# ------------------------------------------------------------------------
+
+# Every repair on a global route's parasitics routes each changed net
+# again incrementally, and each of those updates scans the whole routing
+# grid (timed reruns: the first slew repair took 22 minutes for 2,857
+# buffers on T16's tree database, the first hold repair 20 minutes for 12
+# on R1's). Slew is therefore repaired first on placement estimates, with
+# the same margins (on R1's tree database 1,773 buffers in 9 seconds), and
+# the global route's parasitics are left the nets that the estimates got
+# wrong (1,090 buffers in 5.4 minutes).
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 10
+adopt_new_cells
+detailed_placement
+
 pin_access
 
 # A full global route whose overflow is reported under the given name. The
@@ -81,11 +98,10 @@ report_tns
 # extracted (-11.6 ps, its data paths 4% slower than estimated), and 19
 # pins were still up to 31% over the slew limit: the margins are now 40%
 # and 25 ps.
+# Hold is repaired on the second route's parasitics only (below), which
+# the first route's hold buffers would change again.
 repair_design -slew_margin 40 -cap_margin 10
 repair_timing -setup -setup_margin 25 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 25} message]} {
-    puts "Hold repair stopped: $message"
-}
 adopt_new_cells
 detailed_placement
 set overflow [route_globally congestion_repair]

@@ -3,10 +3,11 @@
 # ------------------------------------------------------------------------
 
 # Each entry of the pair solver and of the point FIFO has a gated tree over
-# registers that lie across the whole central section, so the trees of one
-# unit put their first-level buffers in the same few places: on T16's
-# global route, the 48 pair solver trees each have four, in four zones of
-# about 12 x 6 um, and the 31 point FIFO trees eight each. Every such
+# registers whose boxes nearly coincide, so the trees of one unit put their
+# first-level buffers in the same few places: on T16's global route, the 48
+# pair solver trees each have four, in four zones of about 12 x 6 um, and
+# the 31 point FIFO trees eight each (central_tree.tcl now sets them out
+# again after the tree builder). Every such
 # buffer ends a root net with the tree's double-spacing rule. Where a zone
 # lies across the M5 strap pair at x = 434.2-434.5 um, the straps' via
 # stacks leave those nets too few M2 to M4 tracks: T15H's last router
@@ -84,6 +85,17 @@ proc cells_in_columns {cells columns margin} {
     return $inside
 }
 
+# The x extent (dbu) of the fence that holds a cell, or of the core
+proc fence_span {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        return [list [$box xMin] [$box xMax]]
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [$core xMin] [$core xMax]]
+}
+
 proc make_root_room {} {
     set clearance [ord::microns_to_dbu $::root_strap_clearance]
     set columns   [strap_columns]
@@ -102,7 +114,17 @@ proc make_root_room {} {
             set width [[$inst getMaster] getWidth]
             set left  [expr {$x0 - $round * $clearance - $width}]
             set right [expr {$x1 + $round * $clearance}]
-            $inst setLocation [expr {$x - $left < $right - $x ? $left : $right}] $y
+            set side  [expr {$x - $left < $right - $x ? $left : $right}]
+            # A side beyond the cell's fence would only be legalised back
+            # into the column: run X1's one stuck cell, a leaf buffer at the
+            # central fence's east edge, went out east five times
+            lassign [fence_span $inst] fence_left fence_right
+            if {$side == $right && $right + $width > $fence_right} {
+                set side $left
+            } elseif {$side == $left && $left < $fence_left} {
+                set side $right
+            }
+            $inst setLocation $side $y
         }
         incr moved [llength $inside]
         detailed_placement
