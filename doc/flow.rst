@@ -25,7 +25,8 @@ Target                                      Result
 ``make channel-route-views``                LEF, Liberty at SS and FF and clock arrival report of the partition's first
                                             routed database, in ``build/feu_channel/route_views/``
 ``make top-cts``                            top on the partition's views in ``build/kolding_feu/``, floorplan to clock trees
-``make top-global-route``                   global routing with timing repair
+                                            (the central entry trees set out again after the tree builder)
+``make top-global-route``                   slew repair on placement estimates, then global routing with timing repair
 ``make top-route``                          gated-tree roots moved off the M5 straps, detailed routing
                                             (``TOP_ROUTE_THREADS``, 14, and ``TOP_ROUTE_ITERATIONS``, 10)
 ``make top-eco``                            on extracted parasitics: setup, slew and hold swaps, the clock tree
@@ -33,7 +34,8 @@ Target                                      Result
                                             wiring; slew repeaters (``ECO_SLEW_REPEATERS=1``) and clock leaf
                                             clones (``ECO_CLOCK_CLONES=1``) only on request (record ``top_eco``)
 ``make top-final``                          fill, netlist, SPEF, GDS and the timing reports of both modes
-``make own-checks``                         the own checks of section 3, a miss listed in ``signoff/pending`` counted as open
+``make own-checks``                         the own checks of section 3, a miss listed in ``signoff/pending`` counted as open;
+                                            ``OWN_CHECKS='--only TARGET'`` or ``'--without TARGET'`` runs some of them
 ``make own-checks-bad``                     each own check on a bad input, which must fail
 ``make scan-sim-channel scan-sim-top``      scan shift through every chain at 100 MHz
 ``make scan-sim-broken``                    scan shift on a cut chain, which must fail
@@ -61,8 +63,10 @@ Every stage runs at a fixed thread count, so that a run repeats nearly
 exactly (a rerun of a partition tree stage changed one cell's mirroring and
 nothing else, record ``make_signoff``): 8 for the partition's stages, 4
 for the top's stages up to global routing and for its ECO and final stages,
-``TOP_ROUTE_THREADS`` (14) for the top's detailed routing, and ``-j 8`` for
-each sign-off run.
+``TOP_ROUTE_THREADS`` (14) for the top's detailed routing, ``-j 8`` for
+the partition's sign-off run, and ``-j 12`` for the top's
+(``TOP_SIGNOFF_JOBS``), which runs beside two one-thread sessions of the own
+checks.
 
 ``make signoff`` runs in five steps, each logged with its start and end in
 ``build/signoff_times.log`` (``make signoff-times`` prints them with each
@@ -75,8 +79,10 @@ stage's own wall time):
    the partition's ECO, final stage, views and full sign-off run;
 3. the top's ECO and final stages, which time the partitions on the final
    views;
-4. the top's full sign-off run;
-5. the own checks.
+4. the top's full sign-off run, beside the own checks but the top's IR
+   check (``OWN_CHECKS='--without top-ir-drop'``);
+5. the top's IR check, which reads the current that the sign-off run's
+   ``power`` item writes.
 
 The first routed database's views stand in well for the final ones: on P9
 the LEF is the same, every Liberty value lies within 2.07 ps of the final
@@ -93,15 +99,21 @@ minutes after the start, while the top's tree stage (14 minutes) and global
 route stage ran. The top's stages before global routing took 19 minutes
 and its global route stage 74 minutes at 4 threads. R1 was stopped in the
 eighth iteration of the top's detailed route, with 54 markers left, when
-the working session had to close, 5 h 11 min after its start. For the rest,
-the last full top run is the guide: its route stage took 3 h 14 min at 14
-threads (T16), its ECO and final stages about 12 minutes (T16E), and its
-sign-off run 57 minutes, of which the ``drc`` item alone took 57 (T16E),
-and the own checks about a quarter of an hour. That puts a whole run near
-6 h 45 min, over the six hours aimed at; the stages that
-hold it back are the top's detailed route, whose last four iterations work
-on one crowded spot of the central section for 96 minutes, and the global
-route stage's repairs, which run on one thread (section 6).
+the working session had to close, 5 h 11 min after its start.
+
+Three changes followed (record ``make_signoff``): the tree stage sets the
+central section's entry trees out again after the tree builder (section
+6), the global route stage repairs slew on placement estimates first and
+hold on the second route only, and the top's sign-off run shares the
+machine with the own checks. On copies of R1's databases (runs X1 and X1g)
+the global route stage took 35.4 minutes, the route stage 100.4 (the
+detailed route clean after seven iterations, 1 h 33 min; T16: 3 h 05 min),
+the ECO and final stages with the GDS and both modes' timing 7 minutes, and
+the sign-off run at ``-j 12`` 38.9 minutes with the own checks beside it
+(19.7) and the IR check 2.4 after it. With R1's first two steps, a whole
+run comes to about 4 h to 4 h 15 min (the global route stage runs slower
+beside the partition's ECO and sign-off run), which no ``make signoff`` run
+has shown yet.
 
 3  Own checks
 =============
@@ -186,30 +198,35 @@ section 3.
   flops changes by 1.40 to 1.47 times because much of it is wire. The
   chains are therefore tuned for the middle of their SS and FF offsets
   (run T16), and no cell choice can take both to zero.
-- The gated trees of the pair solver's 48 entries and the point FIFO's 31
-  have nearly the same shape, since each entry's registers lie across the
-  whole central section, so their first-level buffers and double-spaced
-  root nets crowd into a few zones. The route stage moves the roots' cells
-  off the M5 strap columns and pads them (record ``top_route``, run T16),
-  which treats the crowding rather than its cause; the router needed a
-  stubborn-tile iteration to clear the last 25 violations there. On T16's
-  global route the pair solver's 48 entry gates and their 48 root buffers
-  lie within 15.5 by 9 um (x = 419.6 to 435.1 um, y = 99.9 to 108.8 um),
-  the point FIFO's 31 within 4.5 by 16 um, and a 12 by 11 um window there
-  is 82% full, against 56% for the central section as a whole. Every
-  router marker left after T16's third iteration lay in the central
-  section between x = 423 and 435 um, and iterations 4 to 7, which took
-  the count from 200 to 0, took 96 of the route's 185 minutes, most of it
-  in a few large tiles worked on one thread. In run R1 the same spot held
-  486 of the 514 markers left after the third iteration, and 54 were left
-  after the seventh (record ``make_signoff``). Placing each entry's
-  registers together, so that its gated tree is local, would treat the
-  cause; it has not been tried.
-- The top's global route stage repairs slew and timing on one thread: on
-  T16's tree-stage database, its first slew repair (1,367 violations,
-  2,857 buffers) took 22 minutes, its setup repair 2.5 and its first hold
-  repair more than 10 (a timed rerun, stopped after it), so more threads
-  do not shorten it.
+- The top's detailed route spends most of its time in the middle of the
+  central section. The gated trees of the pair solver's 48 entries and the
+  point FIFO's 31 have nearly the same shape, since each entry's registers
+  span most of its unit's box and the boxes' middles nearly coincide, and
+  the installed tree builder moves every clock gate to the middle of its
+  output net's box, which undid the grid that the tree stage sets the gates
+  on (from T12 to R1). The tree stage now sets the gates, root buffers and
+  leaf buffers out again after the tree builder (runs X1 and X1g, record
+  ``top_route``): the densest 6 x 6 um window of clock-tree cells went from
+  14.1 to 9.9 um2, and the detailed route from R1's 54 markers after seven
+  iterations to none, in 1 h 33 min (T16: 3 h 05 min). The markers still
+  gather there (after X1g's first iteration 2,967 of 3,343 lay between x =
+  400 and 460 um, spread over x = 416 to 436 um), among the signal nets of
+  the pair solver, the point FIFO and the ring node as much as the clock
+  nets, so the leaf buffers' four stacks per unit and the section's signal
+  wiring remain the cause of the router's first three iterations. Placing
+  each entry's registers together, so that its tree is local, or a wider
+  central section, would treat it; neither has been tried. The route stage
+  still moves the roots' cells off the M5 strap columns and pads them.
+- The top's global route stage repairs on one thread, and each repair on
+  a global route's parasitics routes the changed nets again incrementally,
+  each update scanning the whole routing grid (timed reruns: 22 minutes
+  for the first slew repair's 2,857 buffers on T16's tree database, 20
+  minutes for the first hold repair's 12 counted buffers on R1's). The
+  stage now repairs slew first on placement estimates (seconds) and hold on
+  the second route only; X1g's stage took 35.4 minutes against X1's 50.3
+  on the same tree database, and the repairs on its second route still
+  took 20 minutes, most of them in hold. The hold repair counts only part of what it inserts (10
+  counted of about 2,800 cells in X1g).
 - Most of the top's hold buffers mend scan shift paths inside the central
   section (4,114 of 7,362 drive a scan input there on T15H), whose gated
   and free branches the stock tree builder balances only coarsely.

@@ -21,7 +21,10 @@ listed below. The block is not signed off: the top's last sign-off run
 testbench, the static IR drop item, which the sign-off command's lumped
 partition model cannot judge (section 8), data slew at three pins (336.4 ps
 against 320 ps) and clock slew at TT on five sinks of one clock leaf
-(64.1 ps against 60 ps).
+(64.1 ps against 60 ps). A later run of the top's flow (X1g, on partition
+run R1; record ``make_signoff``), from which no views are built, meets both
+slew limits (0.280 ns, 38.4 ps) and leaves open only the mutant draw and
+the IR item; the views below remain T16E's until the release run.
 
 =====  ===========  ==========================================================
 Run    Level        Result

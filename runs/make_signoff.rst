@@ -141,8 +141,92 @@ mutants                     27 of 30, 19 of 20           27 of 30, 19 of 20
 power                       28.56 mW                     28.57 mW
 ==========================  ===========================  ===========================
 
+After R1: three changes to the schedule
+---------------------------------------
+
+Three changes followed from R1's stage times. Their effect was measured
+on copies of R1's databases, not in a new ``make signoff`` run (runs X1 and
+X1g, record ``top_route``):
+
+1. The tree stage sets the central section's entry trees out again after
+   the tree builder, which moves every clock gate to the middle of its
+   output net's box. X1g's detailed route ended clean after seven
+   iterations in 1 h 33 min, and its route stage took 100.4 minutes, where
+   T16's took 3 h 14 min and R1's had 54 markers left after 2 h 30 min.
+2. The global route stage repairs slew on placement estimates before the
+   first global route and hold on the second route only: 35.4 minutes in
+   X1g against 50.3 for the same tree database with the former script
+   (X1); the two ran side by side.
+3. The top's sign-off run runs at ``-j 12`` beside the own checks, the
+   top's IR check, which reads the sign-off run's power figures, after it.
+
+One fault came to light as well: X1's route stage stopped in its first
+step, because the roots' moves pushed a leaf buffer at the central fence's
+east edge out of the fence five times and the legaliser put it back over a
+strap column; the moves now keep to the cell's fence.
+
+X1g, on R1's partition views, ran from X1's tree database (copied) with
+the committed scripts of these changes:
+
+=====================================  ===================  ========
+Stage (log)                            Ended (UTC)          Minutes
+=====================================  ===================  ========
+kolding_feu central_tree (X1)          21:05:35             0.7
+kolding_feu cts (X1)                   21:17:26             11.9
+kolding_feu global_route               22:12:04             35.4
+kolding_feu route                      00:02:52             100.4
+kolding_feu eco                        00:05:05             1.9
+kolding_feu final                      00:06:35             1.5
+GDS and both modes' timing             00:10:05             3.5
+=====================================  ===================  ========
+
+X1g's extracted timing after its final stage (``final/timing_func.rpt``,
+``final/timing_shift.rpt``): setup +29.7 ps at SS and hold +12.2 ps at SS
+and +2.0 ps at FF in the functional mode, setup +74.0 ps at SS in shift;
+the ECO stage left no pin over the slew limit.
+
+X1g's sign-off run (``build/signoff/kolding_feu_x1g``, ``-j 12``, with
+R1's partition and its sign-off report, without ``--record``) started at
+00:10:14 and ended at 00:49:09, 38.9 minutes (``drc`` 38.8 of them; T16E:
+57 at ``-j 8``), with the own checks but the top's IR check beside it
+(13 passed, 19.7 minutes) and the IR check after it (2.4 minutes,
+``top_ir_drop`` 0.85%). Its verdict is SIGNOFF FAIL, 25 checks passed, open
+on ``mutants`` (24 of 30, as before) and ``ir`` (2.97% VDD, 3.07% VSS, the
+command's lumped model, as before), and failed on three bookkeeping
+items, not on the design:
+
+- ``electrical`` and ``clocks``: the pending rows for data slew and clock
+  slew at TT, which T16E needed, no longer match a failure (worst data
+  slew 0.280 ns against 0.32 ns; worst clock slew at TT 38.41 ps against
+  60 ps), and the command fails a pending row with nothing under it. Both
+  rows are removed from ``signoff/pending``; the two items run again with
+  the new list (``--only electrical,clocks``,
+  ``build/signoff/kolding_feu_x1g_ec``) pass, 13 of 13 and 16 of 16
+  items (SIGNOFF PARTIAL, as for any run with ``--only``).
+- ``record``: the routed wire length, 928,518 um, lies outside the
+  tolerance of the 956,400 um that T16E recorded in ``runs/signoff.csv``;
+  X1g was not run with ``--record``, which ``make signoff`` passes.
+
+The other figures of the run: setup +29.7 ps (SS), hold +2.0 ps (FF),
+clock skew 46.6 ps, port skew 23.7 ps, router violations 0, DRC 0, die
+185,537 um2 as before. Flat clock skew (own check) is 76.9 ps at SS (T16E:
+88.8 ps), hold buffers 7.44% of the cell area, SLVT share 13.78%.
+
 Six hours
 ~~~~~~~~~
+
+With R1's first two steps' times for the partition and the top's stages
+up to its tree stage, and X1g's for the rest, a whole run comes to about
+four hours: 36 minutes to the route views, 19 from the top's floorplan to
+the end of its tree stage, 35 in the global route stage (R1's took 74
+beside the partition's ECO and sign-off run, X1's 50 with the same script
+beside X1g, so this figure may grow by a third), 100 in the route stage, 7
+in the ECO and final stages with the GDS and timing, 39 for the sign-off
+run with the own checks beside it and 2 for the IR check: 240 minutes, or
+about 4 h 15 min with the global route stage's slowdown beside the
+partition. No ``make signoff`` run from a clean checkout has shown it yet.
+
+R1's own estimate, before the changes, follows.
 
 The partition is off the critical path: it was signed off 74 minutes after
 the start, before the top's global route stage had ended. What remains is

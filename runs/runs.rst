@@ -95,6 +95,14 @@ T16E  kolding_feu  ECO, GDS,        T16 routed; clock tree     +20.9      0     
 R1    both         make signoff,    clean clone of 5a9e2c6;    +15.0      0            +4.5     0         54      partition SIGNOFF     make_signoff
                    stopped in top   partition rebuilt, top                                                        PASS in 74 min; top
                    detailed route   on its route views                                                            stopped after 5.2 h
+X1    kolding_feu  global route     R1 placed; entry trees     +8.05      0            -7.08    0         n/a     50.3 min global       top_route
+                                    set out after the tree                                                        route stage
+                                    builder
+X1g   kolding_feu  GDS, sign-off    X1's trees; slew repaired  +29.7      0            +2.0     0         0       route stage 100.4     top_route,
+                                    first on placement                                                            min; SIGNOFF FAIL on  make_signoff
+                                    estimates, hold on the                                                        stale pending rows
+                                    second route only                                                             and record; open:
+                                                                                                                  mutants, ir (tool)
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
@@ -144,7 +152,12 @@ figures are the sign-off command's, on extracted parasitics, and its DRC
 column counts the router's open violations. R1 is ``make signoff`` on a
 clean checkout; its WNS and hold are its partition's sign-off figures, and
 its DRC column the markers that the top's detailed route had left when the
-run was stopped (record ``make_signoff``).
+run was stopped (record ``make_signoff``). X1 and X1g run the top's later
+stages again from R1's placed database with the changes that R1's times
+called for; X1's figures are on global-route parasitics, X1g's the
+sign-off command's, whose verdict failed only on two pending rows that no
+longer had a failure under them and on the recorded wire length (record
+``make_signoff``).
 
 .. image:: feu_channel_route.png
    :width: 250

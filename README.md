@@ -9,35 +9,41 @@ eight copies of the hardened channel partition `feu_channel` (four
 `fakeram_256x64` SRAMs each, 32 in all) in a row, with the register ring node
 and the pair solver in a central section.
 
-<img src="runs/kolding_feu_route.png" width="640" alt="Routed top, run T16E: partitions in a row, central section in the middle, station bands at the edges">
+<img src="runs/kolding_feu_route.png" width="640" alt="Routed top, run X1g: partitions in a row, central section in the middle, station bands at the edges">
 
 ## Status
 
 No release has been made. Release 1.0 waits for a whole `make signoff` run
 from a clean checkout. Run R1 (commit `5a9e2c6`, record
 `runs/make_signoff.rst`) signed off its partition (SIGNOFF PASS) 74 minutes
-after the start, beside the top's flow, and was stopped in the top's
-detailed route after 5 h 11 min, with 54 router markers left in the central
-section's crowded entry trees. A whole run comes to about 6 h 45 min on
-this machine, over the six hours aimed at (`doc/flow.rst`, section 2).
+after the start and was stopped in the top's detailed route after 5 h 11
+min, with 54 router markers left in the central section. Three changes
+followed: the tree stage sets the central section's gated entry trees out
+again after the tree builder, which had moved every entry gate to one spot;
+the global route stage repairs slew on placement estimates first; and the
+top's sign-off run shares the machine with the own checks. On copies of
+R1's databases (runs X1 and X1g) the top's detailed route ended clean in
+1 h 33 min (T16: 3 h 05 min), and a whole run now comes to about 4 h to
+4 h 15 min on this machine (`doc/flow.rst`, section 2), not yet shown by a
+`make signoff` run.
 
-- The partition is signed off: run P9 gives SIGNOFF PASS (27 checks) on the
-  54% outline, at 15,992 um2 of die.
-- The top on P9's views (run T16E: T16's routed database, 853.6 x 217.4 um,
-  185,537 um2, after the ECO stage's clock balance by 105 flavour swaps)
-  has a full sign-off run: SIGNOFF OPEN (25 checks pass) on four rows of
-  `signoff/pending`: the mutant draw, the `ir` item (`tool:`, the command's
-  lumped model of a partition), data slew at three pins (336.4 ps against
-  320 ps; three attempts recorded) and clock slew at TT on five sinks of
-  one clock leaf (64.1 ps against 60 ps; five attempts recorded).
-- Every own check passes on T16E and P9, flat clock skew included (88.8 ps
-  at SS, 58.0 ps at FF).
+- The partition is signed off: runs P9 and R1 give SIGNOFF PASS (27
+  checks) on the 54% outline, at 15,992 um2 of die.
+- The top of run X1g (R1's partition views, 853.6 x 217.4 um, 185,537 um2)
+  has a full sign-off run: SIGNOFF FAIL, 25 checks pass, open on the two
+  rows of `signoff/pending` (the mutant draw, 24 of 30; the `ir` item,
+  `tool:`, the command's lumped model of a partition), and failed on
+  bookkeeping only: the data slew and clock slew rows that T16E needed had
+  no failure under them any more (worst data slew 0.280 ns, clock slew at
+  TT 38.4 ps), so they are removed, and its wire length differs from the
+  figure that T16E recorded, since X1g was not run with `--record`.
+- Every own check passes on X1g and R1's partition, flat clock skew
+  included (76.9 ps at SS).
 - `signoff/pending` lists every open item with its figure and run.
 
 The RTL is frozen at commit `beab8e4`. The partition's figures come from
-commit `ff1290f` (run P9); the top's from commit `dee51e7` (T16 to global
-routing), `dca0415` (T16's detailed routing) and `643862c` (T16E's ECO
-stage onward).
+commit `ff1290f` (run P9) and `5a9e2c6` (R1); the top's from the commit
+that records runs X1 and X1g.
 
 ## Targets and results
 
@@ -55,17 +61,17 @@ the run table in `runs/runs.rst`. Sign-off figures are those of the
 | Partition clock latency, skew, port skew | 240 ps, 40 ps, 50 ps | 230.9 ps, 36.8 ps, 21.6 ps | P9 |
 | SRAM clock pins against the flops' mean | 10 ps | -2.4 to +0.7 ps at SS, -4.4 to +2.9 ps at FF | P9 |
 | Partition static IR drop | 1.0% | 0.33% | P9 |
-| Top die | 187,500 um2 | 185,537 um2 (853.632 x 217.350 um) | T16E |
-| Channels between partitions | 12 um | 10.064 um (own check) | T16E |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on mutants, `ir` (tool), data slew and clock slew at TT | T16E |
-| Top router violations | 0 | 0 (T16E keeps T16's wiring) | T16, T16E |
-| Top setup and hold, sign-off | 0 | +20.9 ps at SS, +2.1 ps at FF | T16E |
-| Clock insertion and skew, flat | 600 ps, 100 ps | 442.1 ps and 88.8 ps at SS, 292.6 ps and 58.0 ps at FF | own check, T16E |
-| Clock slew | 60 ps at TT | 64.1 ps on 5 sinks of one leaf (open) | T16E |
-| Data slew | 320 ps | 336.4 ps at SS on 3 pins (open) | T16E |
-| Static IR drop, top | 2% | 0.83% (own check `top_ir_drop`; the command reads 3.07%) | T16E |
-| Hold buffers | under 10% of cell area | top 7.72%, partition 1.43% | own check, T16E and P9 |
-| SLVT share | 35% of cells | top 13.58%, partition 22.06% | own check, T16E and P9 |
+| Top die | 187,500 um2 | 185,537 um2 (853.632 x 217.350 um) | X1g |
+| Channels between partitions | 12 um | 10.064 um (own check) | X1g |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: open on mutants and `ir` (tool); two stale pending rows (removed) and the recorded wire length | X1g |
+| Top router violations | 0 | 0 | X1g |
+| Top setup and hold, sign-off | 0 | +29.7 ps at SS, +2.0 ps at FF | X1g |
+| Clock insertion and skew, flat | 600 ps, 100 ps | 443.3 ps and 76.9 ps at SS | own check, X1g |
+| Clock slew | 60 ps at TT | 38.4 ps | X1g |
+| Data slew | 320 ps | 280 ps at SS | X1g |
+| Static IR drop, top | 2% | 0.85% (own check `top_ir_drop`; the command reads 3.07%) | X1g |
+| Hold buffers | under 10% of cell area | top 7.44%, partition 1.43% | own check, X1g and R1 |
+| SLVT share | 35% of cells | top 13.78%, partition 22.15% | own check, X1g and R1 |
 | Chirp pair processing time | 25,600 cycles | 24,131 cycles | bench, P9 |
 | Estimator pass | 560 cycles | 548 cycles | bench, P9 |
 | Mutants, partition | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | P9 |
