@@ -112,8 +112,15 @@ the ECO and final stages with the GDS and both modes' timing 7 minutes, and
 the sign-off run at ``-j 12`` 38.9 minutes with the own checks beside it
 (19.7) and the IR check 2.4 after it. With R1's first two steps, a whole
 run comes to about 4 h to 4 h 15 min (the global route stage runs slower
-beside the partition's ECO and sign-off run), which no ``make signoff`` run
-has shown yet.
+beside the partition's ECO and sign-off run).
+
+Run R2, ``make signoff`` on a clean clone of commit ``a4496fb`` (release
+1.0; record ``make_signoff``), took 4 h 06 min 35 s: step 1 34.8 minutes,
+step 2 161.1 (the partition signed off after 70.1 minutes; the top's
+global route stage 39.1 and route stage 103.9), step 3 8.4, step 4 40.3
+(the top's sign-off run, ``drc`` 40.2 of it, with the own checks beside
+it, 24.6) and step 5 2.0. The top's chain sets the whole time; the
+partition is off it.
 
 3  Own checks
 =============

@@ -15,39 +15,33 @@ its east neighbour. It contains eight placements of the channel partition
 in the Kolding-FEU specification and what is seen at its ports and registers in
 the Kolding-FEU interface.
 
-Every figure in these notes names the run that produced it. The runs are
-listed below. The block is not signed off: the top's last sign-off run
-(T16E) ends SIGNOFF OPEN on four open items: the mutant draw of its
-testbench, the static IR drop item, which the sign-off command's lumped
-partition model cannot judge (section 8), data slew at three pins (336.4 ps
-against 320 ps) and clock slew at TT on five sinks of one clock leaf
-(64.1 ps against 60 ps). A later run of the top's flow (X1g, on partition
-run R1; record ``make_signoff``), from which no views are built, meets both
-slew limits (0.280 ns, 38.4 ps) and leaves open only the mutant draw and
-the IR item; the views below remain T16E's until the release run.
+Every figure in these notes names the run that produced it. The block is
+release 1.0, and its figures come from run R2, the ``make signoff`` run
+from a clean checkout of the release commit (tagged ``v1.0``) that
+rebuilt both levels, with the views written from its final databases
+(run records ``make_signoff`` and ``views``). The partition of R2 is
+signed off (SIGNOFF PASS). The block is not: its sign-off run ends
+SIGNOFF OPEN on two open items, the mutant draw of its testbench (24 of 30
+against 26) and the static IR drop item, which the sign-off command's
+lumped partition model cannot judge (section 8). Every other check
+passes. The runs named below are these.
 
 =====  ===========  ==========================================================
 Run    Level        Result
 =====  ===========  ==========================================================
-P8     feu_channel  routed to GDS, SIGNOFF PASS
-T15H   kolding_feu  routed to GDS on P8's views, ECO by flavour swaps,
-                    SIGNOFF OPEN (mutants, IR drop)
-P9     feu_channel  routed to GDS on the 54% outline, SIGNOFF PASS
-T16    kolding_feu  routed to GDS on P9's views, 853.632 x 217.350 um,
-                    SIGNOFF OPEN (mutants, IR drop, slew at 3 pins and
-                    clock slew at TT on 6 pins); flat clock skew 125.0 ps
-                    at SS, over the plan's 100 ps
-T16E   kolding_feu  T16's routed database after the ECO stage's clock
-                    balance by 105 flavour swaps; SIGNOFF OPEN (mutants,
-                    IR drop, slew at 3 pins, clock slew at TT on 5 pins);
-                    flat clock skew 88.8 ps at SS, 58.0 ps at FF
+R2     feu_channel  routed to GDS on the 54% outline, 90.288 x 177.120 um,
+                    SIGNOFF PASS (27 checks; 29 with ``--release``)
+R2     kolding_feu  routed to GDS on R2's partition views, 853.632 x
+                    217.350 um, SIGNOFF OPEN (mutants, IR drop); flat clock
+                    skew 76.9 ps at SS, 71.3 ps at FF
+T16    kolding_feu  an earlier run with the same die, pins and grid as R2
+T15H   kolding_feu  an earlier run, for its IR figure in section 8
 =====  ===========  ==========================================================
 
-The hand-off figures below are T16E's on P9 unless a row names another run;
-T16E has T16's die, pins and grid, since its ECO moves no pin and touches
-no strap. P9 replaces P8 (a 90.288 x 177.120 um die in place of 91.584 x
-181.440 um, with the same pin order). T16E's views were written by ``make
-views`` into ``build/views_t16e`` (record ``views``).
+The hand-off figures below are R2's unless a row names another run. R2's
+top has T16's die, pins and power grid (its DEF's pin section and M8 and
+M9 straps are the same as T16's). R2's views were written by ``make
+views`` into ``build/views_r2`` (record ``views``).
 
 2  Hand-off views
 =================
@@ -56,9 +50,8 @@ views`` into ``build/views_t16e`` (record ``views``).
 partition's in ``build/views/feu_channel/`` and the block's in
 ``build/views/kolding_feu/``. The partition's views are made first, because
 the top is built and timed on them. The integrator needs the block's views, and
-the partition's are needed only to time the block flat. The views of runs
-T15H and P8, T16 and P9, and T16E and P9 were made this way (run record
-``views``). Each level gets the
+the partition's are needed only to time the block flat. The views of
+release 1.0 are run R2's (run record ``views``). Each level gets the
 files below, named after the level.
 
 ====================  ===================================  ======================================================
@@ -100,10 +93,10 @@ signal pins and the M9 supply pins.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction under each corner's name. The kit has no layout for
 ``fakeram_256x64``, so the GDS holds an empty cell of that name at each of the
-32 SRAM positions, which the SoC must fill with the memory's own layout. On runs
-T16 and T16E the sign-off DRC deck found no error in the 379 windows that it draws,
-and the router's own report is empty (T15H kept one M2 spacing fault in the
-central section).
+32 SRAM positions, which the SoC must fill with the memory's own layout. On run R2
+the sign-off DRC deck found no error in the 379 windows that it draws (of
+the die's 1,892; 198,413 markers of 19 rules that stock blocks break too
+are not judged), and the router's own report is empty.
 
 The project's constraints call a procedure of the sign-off command,
 ``at_mean_arrival``, which names the register nearest the mean clock arrival
@@ -123,10 +116,10 @@ beside the partition's own extracted figure, and the partition's own report.
 3  Pins
 =======
 
-The block is 853.632 um by 217.350 um (run T16, the final run's die). Each
+The block is 853.632 um by 217.350 um (run R2, as T16). Each
 pin group sits on the edge that faces the block it connects to, as listed
-below with the pin centres of run T16's DEF (``build/kolding_feu_t16/final``);
-the ECO of the final run moves no pin. The LEF view is the reference for the
+below with the pin centres of run T16's DEF (``build/kolding_feu_t16/final``),
+whose pin section R2's DEF repeats exactly. The LEF view is the reference for the
 exact shapes.
 
 ==================================================  =====  ======  ===========================================
@@ -180,27 +173,27 @@ each register midway between its early and late arrival.
 =================================================  =================  ========  =================  ==========
 Quantity                                           SS                 TT        FF                 Run
 =================================================  =================  ========  =================  ==========
-mean ``clk`` arrival at the top's registers        409.4 ps           312.1 ps  258.3 ps           T16E
-mean ``ring_clk`` arrival at the top's registers   440.4 ps           337.0 ps  281.2 ps           T16E
-``clk`` port registers from the mean, worst        24.8 ps                                            T16E
-``ring_clk`` port registers from the mean, worst   25.4 ps                                            T16E
-latest ``clk`` sink, flat across both levels       442.1 ps                     292.6 ps           T16E on P9
-``clk`` skew, flat, every flop and SRAM clock pin  88.8 ps                      58.0 ps            T16E on P9
-arrival at the eight partition ``clk`` pins        212.2 to 228.8 ps            144.9 to 159.4 ps  T16E on P9
-arrival at the 32 SRAM clock pins                  390.0 to 409.5 ps            258.9 to 280.9 ps  T16E on P9
-``clk`` clock tree path of the SS timing model     187.3 to 426.8 ps                                   T16E
+mean ``clk`` arrival at the top's registers        406.9 ps           308.8 ps  254.4 ps           R2
+mean ``ring_clk`` arrival at the top's registers   436.8 ps           333.2 ps  277.4 ps           R2
+``clk`` port registers from the mean, worst        11.3 ps            14.2 ps   17.1 ps            R2
+``ring_clk`` port registers from the mean, worst   20.1 ps            16.2 ps   15.1 ps            R2
+latest ``clk`` sink, flat across both levels       443.3 ps                     302.1 ps           R2
+``clk`` skew, flat, every flop and SRAM clock pin  76.9 ps                      71.3 ps            R2
+arrival at the eight partition ``clk`` pins        224.9 to 234.8 ps            154.8 to 163.0 ps  R2
+arrival at the 32 SRAM clock pins                  403.0 to 416.2 ps            269.4 to 285.1 ps  R2
+``clk`` clock tree path of the SS timing model     200.0 to 428.1 ps                                   R2
 =================================================  =================  ========  =================  ==========
 
-The mean arrivals are those that the stand-alone SDCs of T16E record in
-their headers (``build/views_t16e``), the port registers' offsets the
-sign-off command's (run T16E, ``clocks`` item ``port_skew``), both on the
+The mean arrivals are those that the stand-alone SDCs of R2 record in
+their headers (``build/views_r2``), the port registers' offsets the
+sign-off command's (run R2, ``clocks`` item ``port_skew``, functional mode), both on the
 top with the partition's timing view, and they include the ``BUFx2_ASAP7_75t_R`` that the constraints
 put on the clock port (section 4.3). The next four are the flat clock
 script's, on both levels' netlists and parasitics, and the clock arrival
 report of the views lists every pin. The script reads a partition's pin at
 the input of the partition's root clock buffer, just behind the pin. The last
 row is the minimum and maximum rising insertion that the block's SS Liberty
-view of T16E gives its ``clk`` pin.
+view of R2 gives its ``clk`` pin.
 
 4.3  Port budgets
 -----------------
@@ -306,8 +299,8 @@ Chains                       Clock         Flops        Polarity       Ports
 34                           ``ring_clk``  1,223        inverting      north center
 ===========================  ============  ===========  =============  ==========================================
 
-The lengths and polarities are those of run T16E on P9 (the same as T16 and
-as T15H on P8), traced through the routed netlist and measured by the scan shift simulation, which shifts all
+The lengths and polarities are those of run R2 (the same as T16E, T16 and
+T15H), traced through the routed netlist and measured by the scan shift simulation, which shifts all
 33,592 flops correctly in 8,820 cycles at 10 ns. An inverting chain delivers
 the complement of the bits shifted in. Chain k of a partition is chain 4b+k of
 the block. The flow writes the flop order of the partition's chains to
@@ -322,8 +315,8 @@ cycle and hold on the chains rest on the static timing of the ``shift`` mode.
 
 The block has one supply, VDD and VSS, at 0.7 V nominal. Its supply pins are
 its M9 straps, on which the SoC grid lands. M8 below them carries only power,
-and signals use M1 to M7. The straps of run T16 (the final run's grid, read
-from its DEF; the ECO does not touch the grid) are as follows.
+and signals use M1 to M7. The straps of run T16, read from its DEF, are as follows;
+R2's DEF has the same M8 and M9 straps.
 
 =====  ===  ==========  ==========  =====  ===================================================================
 Layer  Net  Direction   Width (um)  Count  Position (um)
@@ -344,22 +337,22 @@ measured figures are as follows.
 ===========================================  ==========================  ======
 Item                                         Figure                      Run
 ===========================================  ==========================  ======
-power, workload activity                     238.00 mW                   T16E
-power of one partition                       28.56 mW                    P9
-IR drop inside a partition (limit 1.0%)      0.33%                       P9
-IR drop at the top (limit 2.0%)              0.83% VDD, 0.74% VSS        T16E
+power, workload activity                     238.02 mW                   R2
+power of one partition                       28.57 mW                    R2
+IR drop inside a partition (limit 1.0%)      0.41%                       R2
+IR drop at the top (limit 2.0%)              0.85% VDD, 0.79% VSS        R2
 ===========================================  ==========================  ======
 
 The top's figure is the project's own check ``top_ir_drop``, which spreads each
 partition's current along its M5 straps. The sign-off command's IR item joins
 each partition at one row of nodes and reads 2.97% on VDD and 3.07% on VSS on the
-same database (T15H: 3.76% and 3.81%), and it stays open with a reason that names the tool.
+same database (R2; T15H: 3.76% and 3.81%), and it stays open with a reason that names the tool.
 
 9  Limits of the timing abstract
 ================================
 
 The Liberty views describe the block from its pins. Without derates the SS
-view of run T16E lies within 6.1 ps of flat timing across both levels on
+view of run R2 lies within 7.1 ps of flat timing across both levels on
 every input constraint and on the latest clock-to-output time of the 20
 ports compared (``make views-accuracy``, run record ``views``). The TT and
 FF views and the partition's view were not compared. The views leave out
@@ -367,8 +360,8 @@ the items below.
 
 - Every path inside the block. These are checked by the block's sign-off and
   by flat timing across both levels with each level's netlist and parasitics,
-  which on run T16E with P9 gives setup +10.2 ps at SS and hold +2.1 ps at FF
-  and +0.2 ps at SS in both modes.
+  which on run R2 gives setup +15.0 ps at SS and hold +2.0 ps at FF
+  and +8.9 ps at SS in both modes.
 - The ``shift`` mode. The views are written from the functional SDC, in which
   ``scan_en`` is held at 0, so scan shift at the SoC must be timed with the
   stand-alone ``shift`` SDC, the netlists and the SPEF.
@@ -379,12 +372,12 @@ the items below.
   pins with its own clock driver and must not add the insertion of section 4.2
   again.
 - The 5% OCV derates. A constraint arc of the view takes no derate, so
-  against flat timing with the derates the SS view of run T16E is 22 to 50 ps
+  against flat timing with the derates the SS view of run R2 is 24 to 48 ps
   lenient on every input. The SoC must keep that margin on the inputs or
   derate the view's constraints.
 - Early output times. The view has one clock-to-output table for each
-  output, taken from the latest path, so its earliest output time is 19 to
-  30 ps late on run T16E, which is lenient on hold at the receiver.
+  output, taken from the latest path, so its earliest output time is 20 to
+  29 ps late on run R2, which is lenient on hold at the receiver.
 - Clock uncertainty, which the SoC's constraints add, and coupling between
   nets, which OpenSTA does not analyse in this flow.
 - An accurate SRAM. ``fakeram_256x64`` has a typical view only, which the

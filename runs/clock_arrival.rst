@@ -1,5 +1,9 @@
-Clock arrival report: runs T15H and P8
-======================================
+Clock arrival report
+====================
+
+The report of release 1.0 is that of run R2, in the last section. The
+sections before it give earlier runs' reports, first that of runs T15H
+and P8.
 
 The clock arrival report is handed over with the views. ``make views``
 writes it as ``clock_arrival.rpt`` in the views folder. It gives the arrival
@@ -166,3 +170,56 @@ u_channel_0 (``build/views_t16e/clock_arrival.rpt``)::
    u_channel_0/u_bank_1/u_macro/clk         406.6      -2.0     279.8      +2.0
    u_channel_0/u_bank_2/u_macro/clk         407.6      -0.7     273.3      -4.2
    u_channel_0/u_bank_3/u_macro/clk         407.8      -0.8     280.9      +3.1
+
+Run R2 (release 1.0)
+--------------------
+
+The report of release 1.0 was made from run R2, the ``make signoff`` run
+of commit ``a4496fb`` (record ``make_signoff``), in its clone, with the
+partition views on which R2's top was built and timed::
+
+   make views VIEWS_DIR=build/views_r2 TOP_RUN=R2 CHANNEL_RUN=R2 VIEW_THREADS=2 \
+        CHANNEL_LEF=build/feu_channel/route_views/feu_channel.lef \
+        CHANNEL_LIB=build/feu_channel/route_views/feu_channel_ss.lib \
+        CHANNEL_LIB_FF=build/feu_channel/route_views/feu_channel_ff.lib \
+        CHANNEL_ARRIVAL=build/feu_channel/route_views/clock_arrival.rpt \
+        CHANNEL_FINAL_LIB=build/feu_channel/views/feu_channel_ss.lib \
+        CHANNEL_FINAL_LIB_FF=build/feu_channel/views/feu_channel_ff.lib \
+        CHANNEL_FINAL_ARRIVAL=build/feu_channel/final/clock_arrival.rpt
+
+A dry run (``make -n``) showed first that make would run only the views'
+sessions and rebuild nothing of either level.
+
+======  =========  ===============  ==========  =========  ===================================================
+Corner  Insertion  Limit            Earliest    Skew       Latest sink
+======  =========  ===============  ==========  =========  ===================================================
+SS      443.3 ps   600 ps, 100 ps   366.5 ps    76.9 ps    ``u_point_fifo/gen_entry[21].entry_data[58]$_DFF_P_``
+FF      302.1 ps   600 ps, 100 ps   230.7 ps    71.3 ps    ``u_channel_6/u_sequencer/stream_count[8]$_SDFF_PP0_``
+======  =========  ===============  ==========  =========  ===================================================
+
+Both corners are within the limits, over all 32,403 core sinks of
+``clk`` (32 of them SRAM clock pins). The eight partition pins lie at
+224.9 to 234.8 ps at SS (spread 10.0 ps) and 154.8 to 163.0 ps at FF (8.2
+ps), within the plan's 20 ps. The SRAM clock pins lie at 403.0 to 416.2 ps
+at SS and 269.4 to 285.1 ps at FF, and within -1.5 to +2.1 ps of their
+partition's flop mean at SS and -3.4 to +3.6 ps at FF, inside the plan's
+10 ps window in every partition. Flat arrivals from the partition pin are
+1.1 to 2.1 ps later than the partition's own extraction at SS and 1.8 to
+2.6 ps earlier at FF. The ring clock has a tree of its own: 1,225 sinks,
+skew 60.8 ps at SS and 41.8 ps at FF. Excerpt for u_channel_0
+(``build/views_r2/clock_arrival.rpt``)::
+
+   pin                                         SS    offset        FF    offset
+   u_channel_0/clk                          227.1      -2.7     157.1      -1.8
+   u_channel_0/u_bank_0/u_macro/clk         408.4      +2.1     274.5      -0.6
+   u_channel_0/u_bank_1/u_macro/clk         405.2      -1.5     277.6      +2.1
+   u_channel_0/u_bank_2/u_macro/clk         407.4      +1.4     271.6      -3.4
+   u_channel_0/u_bank_3/u_macro/clk         406.9      +0.1     279.1      +3.6
+
+   pin                                   SS flat   SS own  SS diff  FF flat   FF own  FF diff
+   u_channel_0/u_bank_0/u_macro/clk        181.3    179.9     +1.4    117.4    119.9     -2.5
+
+These figures equal those of the own checks ``flat_clock_insertion`` and
+``flat_clock_skew`` on X1g (443.3 and 76.9 ps at SS, 302.1 and 71.3 ps at
+FF), whose top stages R2 repeats. Not covered, as before: the TT corner,
+arrivals with the 5% derates, and the ring clock beyond its summary.

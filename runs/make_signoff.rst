@@ -1,6 +1,156 @@
 make signoff from a clean checkout
 ==================================
 
+Run R2 is the run of release 1.0 and comes first; runs R1, X1 and X1g,
+which led to it, follow.
+
+Run R2: release 1.0
+-------------------
+
+Run R2 is ``make signoff`` on a fresh clone of commit ``a4496fb`` (which
+is tagged ``v1.0``), started on 2026-12-26 at 01:28:47 UTC with an empty
+``build/`` folder, on this machine (15 cores, 47 GB), with nothing else
+running until its partition was signed off. It ended at 05:35:22 UTC, after
+4 h 06 min 35 s, within the six hours aimed at, and its target returned 0. The
+tables come from ``make signoff-times`` (``scripts/stage_times.py``) in
+the clone, which reads the step log ``build/signoff_times.log`` and the
+wall-time line that closes each stage's log.
+
+Two other jobs shared the machine for part of the run: the partition's
+sign-off run with ``--release`` (``-j 8``, 02:40 to 02:55, beside the
+top's global route stage, four threads), and ``make views`` with the
+layout pictures (two threads a session, one session at a time, from
+04:57 to 05:14 beside step 4). Step 4's times include that load.
+
+Steps
+~~~~~
+
+====  ================================================  ==========  ===========  ==============================
+Step  Work                                              Ended       Wall time    Result
+                                                        (UTC)
+====  ================================================  ==========  ===========  ==============================
+1     partition to first detailed route, its route      02:03:36    34.8 min     done
+      views; top synthesis beside it
+2     partition ECO, final, views, sign-off run; top    04:44:39    161.1 min    partition SIGNOFF PASS at
+      floorplan to detailed route on the route views                             02:38:53, 70.1 min after the
+                                                                                 start; top routed, 0 markers
+3     top ECO and final stages on the final views       04:53:03    8.4 min      done
+4     top sign-off run (``-j 12``), own checks but the  05:33:22    40.3 min     top SIGNOFF OPEN (26 passed;
+      top IR check beside it                                                     open: mutants, ir); own checks
+                                                                                 13 of 13 pass
+5     own check of the top IR drop                      05:35:22    2.0 min      ``top_ir_drop`` PASS, 0.85%
+====  ================================================  ==========  ===========  ==============================
+
+Stages
+~~~~~~
+
+=====================================  ==========  ========  ==========  =======
+Stage (log)                            Ended       Minutes   Peak (GB)   Threads
+                                       (UTC)
+=====================================  ==========  ========  ==========  =======
+feu_channel floorplan                  01:30:42    0.1       0.5         8
+feu_channel power                      01:31:04    0.4       0.6         8
+feu_channel scan                       01:31:05    0.0       0.2         8
+feu_channel global_place               01:35:10    4.1       1.0         8
+feu_channel detail_place               01:35:33    0.4       0.7         8
+feu_channel cts                        01:41:03    5.5       1.3         8
+feu_channel global_route               01:45:28    4.4       2.0         8
+feu_channel detail_route               02:02:37    17.1      14.9        8
+feu_channel route views FF             02:02:58    0.3       1.0         8
+feu_channel route views SS             02:03:01    0.4       1.2         8
+feu_channel route clock report         02:03:36    0.6       1.5         8
+kolding_feu floorplan                  02:03:42    0.1       0.5         4
+kolding_feu pdn                        02:05:12    1.5       1.8         4
+kolding_feu scan                       02:06:05    0.9       0.6         4
+kolding_feu place                      02:07:58    1.9       1.0         4
+kolding_feu central_tree               02:08:46    0.8       1.4         4
+kolding_feu cts                        02:21:40    12.9      1.9         4
+feu_channel eco                        02:21:56    18.3      16.5        8
+feu_channel final                      02:22:19    0.4       0.7         8
+feu_channel clock report               02:22:56    0.6       1.5         8
+feu_channel views SS                   02:23:21    0.4       1.2         8
+feu_channel views TT                   02:23:42    0.4       1.0         8
+feu_channel views FF                   02:24:03    0.4       1.0         8
+feu_channel sign-off run               02:38:53    14.8      --          -j 8
+kolding_feu global_route               03:00:44    39.1      3.8         4
+kolding_feu route                      04:44:39    103.9     29.2        14
+kolding_feu eco                        04:46:57    2.3       2.2         4
+kolding_feu final                      04:48:38    1.7       3.6         4
+kolding_feu GDS (stream-out)           04:48:59    0.4       --          1
+kolding_feu timing, func               04:50:56    1.9       2.0         4
+kolding_feu timing, shift              04:53:03    2.1       2.0         4
+kolding_feu sign-off run               05:33:18    40.3      --          -j 12
+own checks but the top IR drop         05:17:41    24.6      --          1 each
+own check of the top IR drop           05:35:22    2.0       --          1
+=====================================  ==========  ========  ==========  =======
+
+The syntheses' logs carry no wall-time line; both ended within the first
+two minutes. The GDS stream-out's log has none either
+(``scripts/stage_times.py`` prints it as running or stopped); its time is
+that from the final stage's end to the GDS file's date. The partition's
+sign-off run's time is from the views' end to its report's date.
+
+The top's stages repeat X1g's, which ran the same scripts from R1's tree
+database: the global route stage ends at setup +1.09 ps and hold -3.82 ps
+on global-route parasitics, as in X1g, and the detailed route leaves the
+same markers after each iteration (16,236 / 3,343 / 2,712 / 154 / 28 / 13
+/ 13 / 0), in 96.3 minutes against X1g's 93. The partition repeats R1 to
+the digit: its sign-off figures (setup +15.0 ps, hold +4.5 ps, IR drop
+0.41%, wire length 225,245 um, power 28.57 mW) equal R1's.
+
+Verdicts
+~~~~~~~~
+
+The partition's sign-off run (``build/signoff/feu_channel``, ``-j 8``,
+``--record``) gives SIGNOFF PASS, 27 checks passed; ``lock``, ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` had
+nothing to judge (``lock``: the clone has no locked copy beside it;
+``record``: a run with ``--record`` writes the figures rather than
+comparing them). The same database judged again from the project's
+checkout with ``--release`` (``build/signoff/feu_channel_r2_release``,
+``-j 8``, 13 min 54 s) gives SIGNOFF PASS, 29 checks passed, ``lock`` and
+``record`` among them.
+
+The top's sign-off run (``build/signoff/kolding_feu``, ``-j 12``,
+``--record``, on R2's partition and its report) gives SIGNOFF OPEN (not
+signed off): 26 checks passed, two open, each on its row of
+``signoff/pending``, and none failed:
+
+- ``mutants``: 24 of 30 mutants caught over all modules against a bar of
+  26 (80% against 85%), 19 of 20 in control logic; one further mutant
+  proved equivalent. The same draw and result as runs M1 to M5 and X1g.
+- ``ir``: 2.9706% on VDD at ``u_channel_5`` and 3.0744% on VSS at
+  ``u_channel_1`` against 2%, the command's lumped partition model, the
+  same to four digits as T16E and X1g (``tool:`` row). The own check
+  ``top_ir_drop`` reads 0.85% on VDD and 0.79% on VSS.
+
+Its figures: setup +29.7 ps (SS, func), hold +2.0 ps (FF), setup +74.0 ps
+in shift, clock skew 46.6 ps, port skew 23.7 ps, clock slew at TT 38.41
+ps, electrical 13 of 13 items, router violations 0, DRC 0, die 185,537
+um2, wire length 928,518 um, 40,222 placed cells, power 238.02 mW. The
+own checks: flat setup +15 ps and hold +2 ps, flat insertion 443.3 ps and
+skew 76.9 ps at SS, partition utilization 54.76%, widest channel 10.064
+um, hold buffers 7.44% (top) and 1.43% (partition) of the cell area, SLVT
+13.78% and 22.15% of the cells, scan shift through every chain of both
+levels, four-state simulation, and the top IR drop, 14 of 14 pass.
+
+``runs/signoff.csv`` is R2's, written by both sign-off runs' ``--record``.
+Every top figure above equals X1g's, whose stages R2 repeats on its own
+tree database, and every partition figure R1's.
+
+Six hours
+~~~~~~~~~
+
+R2 took 4 h 06 min 35 s, against the estimate of 4 h to 4 h 15 min: the
+top's chain held the run, and the partition was off it, signed off 70
+minutes after the start, during the top's global route stage. Of the
+top's chain, the route stage took 103.9 minutes (detailed route 96.3, at
+14 threads), the global route stage 39.1 (35.4 in X1g: it ran beside the
+partition's ECO and sign-off run, then beside the partition's release
+check), and the sign-off run 40.3 (``drc`` 40.2; X1g's 38.8, without the
+views beside it).
+
+
 Run R1
 ------
 

@@ -8,8 +8,7 @@ Overflow is that of global placement up to T3 and of global routing from P3
 on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
-sign-off command recorded (``--record``) for the last run of each level made with it, P9
-and T16E.
+sign-off command recorded (``--record``) for the last run of each level made with it, R2 for both.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -103,6 +102,11 @@ X1g   kolding_feu  GDS, sign-off    X1's trees; slew repaired  +29.7      0     
                                     estimates, hold on the                                                        stale pending rows
                                     second route only                                                             and record; open:
                                                                                                                   mutants, ir (tool)
+R2    both         make signoff,    clean clone of a4496fb,    +29.7      0            +2.0     0         0       release 1.0 in 4 h    make_signoff,
+                   release 1.0      tagged v1.0                                                                   06 min; partition     top_signoff
+                                                                                                                  SIGNOFF PASS; top
+                                                                                                                  SIGNOFF OPEN:
+                                                                                                                  mutants, ir (tool)
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
@@ -131,7 +135,7 @@ views, so its partition level is P3. Its clock trees meet their budgets on
 placement estimates, but global routing does not converge (record
 ``top_route``). T5 raises the south band to 27.0 um and routes globally
 without overflow. P6 changes the partition's clock tree and passes the full
-sign-off run. The picture below is P9 routed. T6 rebuilds the top on P5's views
+sign-off run. T6 rebuilds the top on P5's views
 and T7 on P6's; both route globally without overflow, and T6's detailed
 routing had 98 violations open after twelve iterations and 4.2 hours when
 this table was written. T6 to T8 figures are on global-route parasitics, and
@@ -157,7 +161,11 @@ stages again from R1's placed database with the changes that R1's times
 called for; X1's figures are on global-route parasitics, X1g's the
 sign-off command's, whose verdict failed only on two pending rows that no
 longer had a failure under them and on the recorded wire length (record
-``make_signoff``).
+``make_signoff``). R2 is the ``make signoff`` run of release 1.0 on a clean
+clone of commit ``a4496fb``: its WNS and hold are the top's sign-off
+figures (the partition's: +15.0 and +4.5 ps, as in R1), its DRC column
+the top's router markers (record ``make_signoff``). The picture below is
+R2's routed partition.
 
 .. image:: feu_channel_route.png
    :width: 250

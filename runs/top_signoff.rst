@@ -405,3 +405,41 @@ drop of 2.9697% on VDD at ``u_channel_5`` and 3.0736% on VSS at
 the item open on its pending row). Its configuration keys (``signoff help
 layout``, section ``ir``) still offer no way to spread a hardened block's
 current along its straps, so the ``tool:`` row stays.
+
+Top-level sign-off: run R2 (release 1.0)
+----------------------------------------
+
+Run R2 is the ``make signoff`` run of release 1.0 (record
+``make_signoff``). Its step 4 ran ``signoff run signoff/kolding_feu.toml
+-D build=build/kolding_feu -D channel=build/feu_channel -D
+channel_report=build/signoff/feu_channel/report.json --out
+build/signoff/kolding_feu -j 12 --record`` in the run's clone (40.3
+minutes, beside the own checks): SIGNOFF OPEN (not signed off), 26 checks
+passed and two open, each on its row of ``signoff/pending``; none failed.
+``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record``
+had nothing to judge. Its figures are in ``runs/signoff.csv``.
+
+==============  ==============================================================
+Check           R2
+==============  ==============================================================
+slack           36 of 36 items; setup +29.7 ps at SS, hold +2.0 ps at FF,
+                setup +74.0 ps in shift
+clocks          16 of 16 items; clock slew 38.41 ps at TT, port skew 11.3 ps
+                (``clk``, func, SS) and 23.7 ps (shift)
+electrical      13 of 13 items; worst data slew 0.2799 ns at SS
+routing         0 shorts, 0 opens, 0 violations
+drc             none in the 379 windows drawn
+lvs             7 of 7 items
+ir              2.9706% VDD at ``u_channel_5``, 3.0744% VSS at ``u_channel_1``
+                (lumped): open, ``tool:``
+mutants         24 of 30 (80% against 85%), 19 of 20 in control: open
+goals           die 185,537 um2: pass
+power           238.02 mW
+==============  ==============================================================
+
+Every figure equals X1g's (record ``make_signoff``). The ``ir`` item was
+tried again in this run with the command's version 1.6d: its figures are
+those of T16E and X1g to four digits, and its configuration keys still
+offer no way to spread a hardened block's current, so the ``tool:`` row
+stays, with the own check ``top_ir_drop`` (0.85% VDD, 0.79% VSS) standing
+in.

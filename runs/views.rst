@@ -1,5 +1,9 @@
-Hand-off views: runs T15H and P8
-================================
+Hand-off views
+==============
+
+The views of release 1.0 are those of run R2, in the last section. The
+sections before it record how the views were first made, on runs T15H
+and P8, and the views of later runs.
 
 ``make views`` writes the hand-off views of both levels from their routed
 runs, here top run T15H on partition run P8, into ``VIEWS_DIR`` (default
@@ -210,3 +214,51 @@ time is 20 to 30 ps late, and with the derates it is 22 to 50 ps lenient on
 every input, since a constraint arc takes no derate. None of the compared
 paths reaches an SRAM. The TT and FF models and the partition's model were
 not compared.
+
+Views of run R2 (release 1.0)
+-----------------------------
+
+``make views`` wrote the views of both levels of run R2, the ``make
+signoff`` run of commit ``a4496fb`` (record ``make_signoff``), into
+``build/views_r2`` in that run's clone, from 04:57 to 05:13 UTC beside
+R2's top sign-off run (command in record ``clock_arrival``; a dry run
+showed first that make would rebuild nothing of either level). For both
+levels: GDS, DEF, LEF, netlist, Liberty at SS, TT and FF (one corner a
+session), SPEF for each corner and an SDC for each mode, and the clock
+arrival report beside them. All four SDCs pass the standalone read check
+(``CHECK standalone_sdc PASS``, two clocks on the top's netlist, one on the
+partition's). The means that the standalone SDCs record:
+
+===========  ========  ===================================================  ====================
+Level        Clock     Reference register (its CLK pin)                     Mean SS, TT, FF (ps)
+===========  ========  ===================================================  ====================
+feu_channel  clk       ``sample_data[23]$_DFF_P_``                          229.7, 170.8, 139.9
+kolding_feu  clk       ``u_pair_solver/input_data[243]$_DFF_P_``            406.9, 308.8, 254.4
+kolding_feu  ring_clk  ``u_ring_node/shadow[377]$_DFF_P_``                  436.8, 333.2, 277.4
+===========  ========  ===================================================  ====================
+
+The SS model's ``clk`` tree path runs from 200.0 to 428.1 ps (rising).
+Sessions: standalone SDC 85 to 86 s (partition, 2.3 GB) and 114 to 116 s
+(top, 2.9 GB) a mode, top model and abstract 37 to 47 s a corner (1.7 to
+2.0 GB), flat clock arrival 245 s a corner (4.8 GB), all at two threads
+or one.
+
+The comparison of the SS model with flat timing
+(``build/views_r2/accuracy/model_accuracy.rpt``, model minus flat, ps):
+
+==================================  ====================  ====================
+Ports compared (20)                 Without derates       With the 5% derates
+==================================  ====================  ====================
+inputs, setup constraint            -0.1 to +7.1          -48.4 to -23.8
+inputs, hold constraint             -6.3 to -0.9          -44.6 to -30.4
+outputs, latest clock-to-output     -1.1 to -0.4          -1.1 to -0.4
+outputs, earliest clock-to-output   +20.4 to +28.6        +19.4 to +27.3
+==================================  ====================  ====================
+
+Without derates the model is within 7.1 ps of flat timing on every input
+constraint and on the latest output time (``ring_in_valid`` setup +7.1
+ps, the largest); its earliest output time is 20 to 29 ps late, lenient
+on hold at the receiver, and with the derates it is 24 to 48 ps lenient on
+every input, since a constraint arc takes no derate. None of the compared
+paths reaches an SRAM, so no figure here rests on the typical-only SRAM
+model. The TT and FF models and the partition's model were not compared.
