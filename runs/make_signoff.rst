@@ -374,7 +374,7 @@ beside X1g, so this figure may grow by a third), 100 in the route stage, 7
 in the ECO and final stages with the GDS and timing, 39 for the sign-off
 run with the own checks beside it and 2 for the IR check: 240 minutes, or
 about 4 h 15 min with the global route stage's slowdown beside the
-partition. No ``make signoff`` run from a clean checkout has shown it yet.
+partition. Run R2 (first section) then took 4 h 06 min 35 s.
 
 R1's own estimate, before the changes, follows.
 
