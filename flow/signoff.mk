@@ -3,7 +3,10 @@
 # ------------------------------------------------------------------------
 
 SIGNOFF_JOBS  ?= 8
-SIGNOFF_FLAGS ?= --record
+# Each level's record check compares the run's main figures with
+# runs/signoff.csv. SIGNOFF_FLAGS=--record writes them there instead, and
+# is given only once the figures have been read and are to be kept.
+SIGNOFF_FLAGS ?=
 # The top's sign-off run has the machine to itself but for two one-thread
 # sessions of the own checks beside it
 TOP_SIGNOFF_JOBS ?= 12
