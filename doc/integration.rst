@@ -17,7 +17,7 @@ the Kolding-FEU interface.
 
 Every figure in these notes names the run that produced it. The block is
 release 1.0, and its figures come from run R2, the ``make signoff`` run
-from a clean checkout of the release commit (tagged ``v1.0``) that
+from a clean checkout of the release commit, ``a4496fb``, that
 rebuilt both levels, with the views written from its final databases
 (run records ``make_signoff`` and ``views``). The partition of R2 is
 signed off (SIGNOFF PASS). The block is not: its sign-off run ends

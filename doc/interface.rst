@@ -171,9 +171,12 @@ Bits     Field             Values
 
 A sample on every lane is transferred at each edge at which ``smp_valid`` is
 1. Samples are specified at one per 25 cycles (40 MS/s), with ``smp_valid``
-high for one cycle. A segment is 512 valid samples with a constant ``smp_up``,
-and an up segment followed by a down segment is a chirp pair of 25,600 cycles.
-A change of ``smp_up`` inside a segment ends that segment as an error.
+high for one cycle. ``smp_valid`` may be high in any cycle. Above one sample per
+25 cycles the cycle budgets of the specification, section 4.5, do not hold, and
+a pair can meet processing busy (section 10.3). A segment is 512 valid samples
+with a constant ``smp_up``, and an up segment followed by a down segment is a
+chirp pair of 25,600 cycles. A valid sample with the other value of ``smp_up``
+ends the segment as an error, and ``smp_up`` is ignored while ``smp_valid`` is 0.
 
 A seed word is transferred at each edge at which ``seed_valid`` is 1, in any
 cycle, and only the partition of its beam field sees it. The seeds of a segment
@@ -466,14 +469,14 @@ windows, as follows.
 |                              | follow the specification, section 4.1.                   |                            |
 +------------------------------+----------------------------------------------------------+----------------------------+
 | Seed at the edge e0 at which | The seed is not in the new window, which opens at e0+1.  | untested                   |
-| a new complete segment of    | It belongs to the older segment of its kind while that   |                            |
-| its kind ends                | window is open and its half is not closed, and is        |                            |
-|                              | otherwise discarded and counted in ``sts_seed_misses``.  |                            |
+| a new complete segment of    | It is handled by the older segment's half, and the older |                            |
+| its kind ends                | window ends at that edge. A closed half counts the seed, |                            |
+|                              | and a half still short after it closes and counts once.  |                            |
 |                              | If the older segment shares the new segment's set, it    |                            |
-|                              | has been discarded, the clear of the new segment takes   |                            |
-|                              | precedence and the seed is dropped without a count. At   |                            |
-|                              | the specified sample rate the older window has always    |                            |
-|                              | ended.                                                   |                            |
+|                              | has been discarded, and the clear of the new segment     |                            |
+|                              | removes what the seed stored. At the specified sample    |                            |
+|                              | rate, two segments of one kind in a row end on the older |                            |
+|                              | window's last edge.                                      |                            |
 +------------------------------+----------------------------------------------------------+----------------------------+
 | Seed at e0+1 and at          | The seed belongs to the segment that ended at e0.        | ``r3_window`` and          |
 | e0+12,800                    |                                                          | ``workload`` cases         |

@@ -74,7 +74,7 @@ Every script and constraint file uses the names below.
 Name            Kind                                           Value
 ==============  =============================================  ===================================================================
 ``clk``         core clock, both levels                        1.0 ns in ``func``, 10 ns in ``shift``
-``ring_clk``    ring clock, top only, asynchronous to ``clk``  10 ns in both modes
+``ring_clk``    ring clock, top only                           10 ns in both modes, asynchronous to ``clk`` at any phase
 ``rst_n``       core reset, active low                         asynchronous at the top, synchronous at the partition
 ``ring_rst_n``  ring reset, active low, top only               asynchronous
 ``func``        mode                                           functional, ``scan_en`` = 0
@@ -325,9 +325,10 @@ when the segment after it ends in error or as another up segment.
 
 A seed word belongs to the most recent complete segment of its kind whose
 window is open. The window of a segment whose last sample was presented at port
-edge e0 holds the seeds presented at edges e0+1 to e0+12,800 inclusive, and the
-partition counts the same window in its own cycles, since samples and seeds
-have the same depth. An error segment never takes over a seed window, so seeds
+edge e0 holds the seeds presented at edges e0+1 to e0+12,800 inclusive, or up
+to the edge at which the next complete segment of its kind ends, if that comes
+first. The partition counts the same window in its own cycles, since samples
+and seeds have the same depth. An error segment never takes over a seed window, so seeds
 of that kind keep going to the last complete segment while its window is open.
 A seed whose kind has no open window is discarded and counted in
 ``sts_seed_misses``.
@@ -339,7 +340,8 @@ number of entries received and a closed flag. When a complete segment ends, the
 half of its kind in its slot's set is cleared and its window opens. The
 following rules then apply:
 
-- A word with count 0 closes the half at once with no returns.
+- A first word with count 0 closes the half at once with no returns and is not
+  counted.
 - A word whose slot is 3, or not below the declared count, or already valid,
   is surplus. It is discarded and counted in ``sts_seed_misses``.
 - The half closes when its stored entries reach the declared count, or when
@@ -362,10 +364,11 @@ following rules then apply:
   never cleared while its pair is processed.
 
 When a new complete segment ends at the same edge as a seed of its kind
-arrives, the seed still belongs to the older segment, since the new window
-opens at the next edge. The older segment can share the slot's set only when it
-has already been discarded. The clear of the new segment then takes precedence
-and the seed is dropped without a count.
+arrives, the seed is handled by the older segment's half under the rules above,
+since the new window opens at the next edge, and the older window ends at that
+edge. A closed half counts the seed, and a half still short after it closes and
+counts once. If the older segment shares the slot's set, it has been discarded,
+and the clear of the new segment removes what the seed stored.
 
 4.3  Processing
 ---------------

@@ -7,8 +7,8 @@ which led to it, follow.
 Run R2: release 1.0
 -------------------
 
-Run R2 is ``make signoff`` on a fresh clone of commit ``a4496fb`` (which
-is tagged ``v1.0``), started on 2026-12-26 at 01:28:47 UTC with an empty
+Run R2 is ``make signoff`` on a fresh clone of commit ``a4496fb``,
+release 1.0, started on 2026-12-26 at 01:28:47 UTC with an empty
 ``build/`` folder, on this machine (15 cores, 47 GB), with nothing else
 running until its partition was signed off. It ended at 05:35:22 UTC, after
 4 h 06 min 35 s, within the six hours aimed at, and its target returned 0. The

@@ -102,8 +102,8 @@ X1g   kolding_feu  GDS, sign-off    X1's trees; slew repaired  +29.7      0     
                                     estimates, hold on the                                                        stale pending rows
                                     second route only                                                             and record; open:
                                                                                                                   mutants, ir (tool)
-R2    both         make signoff,    clean clone of a4496fb,    +29.7      0            +2.0     0         0       release 1.0 in 4 h    make_signoff,
-                   release 1.0      tagged v1.0                                                                   06 min; partition     top_signoff
+R2    both         make signoff,    clean clone of a4496fb     +29.7      0            +2.0     0         0       release 1.0 in 4 h    make_signoff,
+                   release 1.0                                                                                   06 min; partition     top_signoff
                                                                                                                   SIGNOFF PASS; top
                                                                                                                   SIGNOFF OPEN:
                                                                                                                   mutants, ir (tool)

@@ -13,7 +13,7 @@ and the pair solver in a central section.
 
 ## Release 1.0
 
-Release 1.0 is commit `a4496fb`, tagged `v1.0`. Its `make signoff` run
+Release 1.0 is commit `a4496fb`. Its `make signoff` run
 from a clean checkout, run R2 (record `runs/make_signoff.rst`), rebuilt
 both levels to GDS and ran both sign-off runs and the own checks in 4 h
 06 min on this machine (15 cores), within the six hours aimed at. The
