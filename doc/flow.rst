@@ -55,6 +55,11 @@ The top's ECO and final stages read ``CHANNEL_FINAL_LIB``,
 former three.
 The sign-off configurations take another build folder by ``-D build=FOLDER``
 (and, at the top, ``-D channel=FOLDER``).
+At each level, ``make signoff`` judges the ``record`` check, which compares
+the run's main figures with ``runs/signoff.csv`` and fails when one lies more
+than 2% away. The figures are written to that file only on request, once they
+have been read, by ``make signoff SIGNOFF_FLAGS=--record`` (or the same flag
+on ``signoff-channel`` or ``signoff-top``).
 
 2  Threads and wall time
 ========================

@@ -47,7 +47,9 @@ made from commit `a4496fb`, unless its row names another run.
 The table gives each target of the specification against the figure of
 release 1.0's run and the run that produced it. Run records are in `runs/`,
 the run table in `runs/runs.rst`. Sign-off figures are those of the
-`signoff` command.
+`signoff` command. Each level's main figures are kept in `runs/signoff.csv`:
+`make signoff` compares a run's figures with them (the `record` check, 2%),
+and they are written there only by `make signoff SIGNOFF_FLAGS=--record`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
