@@ -127,6 +127,15 @@ global route stage 39.1 and route stage 103.9), step 3 8.4, step 4 40.3
 it, 24.6) and step 5 2.0. The top's chain sets the whole time; the
 partition is off it.
 
+Run R3, ``make signoff`` with no arguments on a clean clone of commit
+``159d429`` (release 1.0's design and flow; record ``make_signoff``), judged
+the ``record`` check at both levels against R2's figures, and both passed:
+the partition signed off (SIGNOFF PASS, 28 checks) and the top ended
+SIGNOFF OPEN on its two pending rows, with every figure equal to R2's. It
+took 4 h 42 min 26 s on a machine of the same kind: step 1 42.5 minutes,
+step 2 187.0 (the top's global route stage 52.4 and route stage 115.3),
+step 3 9.0, step 4 41.3 and step 5 2.7.
+
 3  Own checks
 =============
 

@@ -1,8 +1,65 @@
 make signoff from a clean checkout
 ==================================
 
-Run R2 is the run of release 1.0 and comes first; runs R1, X1 and X1g,
-which led to it, follow.
+Run R3 judges release 1.0 against its recorded figures and comes first;
+run R2, the run of release 1.0, follows, then runs R1, X1 and X1g, which led
+to it.
+
+Run R3: release 1.0 judged against its recorded figures
+-------------------------------------------------------
+
+Run R3 is ``make signoff`` with no arguments on a fresh clone of commit
+``159d429``, whose design, flow and sign-off configuration are those of
+release 1.0 (``a4496fb``): the commits between them change documents, run
+records, the pending rows' wording, ``runs/signoff.csv`` (R2's figures) and
+the default sign-off flags, which are now empty. Each level's ``record``
+check was therefore judged, against R2's figures in ``runs/signoff.csv``,
+and nothing was written to that file. The run started on 2026-12-26 at
+19:01:49 UTC with an empty ``build/`` folder, on a machine of the same kind
+as R2's (15 cores, 47 GB) that had replaced it, and ended at 23:44:15 UTC,
+after 4 h 42 min 26 s, within the six hours aimed at; its target returned 0.
+The continuous-integration run of commit ``8862002`` (``.ci/run``, niced)
+shared the machine from 19:05 to 19:17, during step 1.
+
+Verdicts:
+
+- ``feu_channel``: SIGNOFF PASS, 28 checks passed; ``record`` passed, 16 of
+  16 figures within 2%. Not applicable: lock (the clone has no locked
+  copy beside it), frozen, antenna, rebuilt, levels, faults.
+- ``kolding_feu``: SIGNOFF OPEN (not signed off), 27 checks passed,
+  ``record`` among them (17 of 17 figures within 2%), open on its two
+  pending rows: ``mutants`` (24 of 30 against 26; control 19 of 20) and
+  ``ir`` (tool:, tried again with the command's 1.6d: 2.9706% on VDD at
+  u_channel_5 and 3.0744% on VSS at u_channel_1, as in R2). None failed.
+- Own checks: 14 of 14 pass; ``top_ir_drop`` 0.85%.
+
+Every figure of ``runs/signoff.csv`` came out equal to R2's, beyond the
+file's rounding (for example setup +29.7 ps and hold +2.0 ps at the top,
++15.0 ps and +4.5 ps in the partition, top wire length 928,518 um, top
+power 238.02 mW).
+
+====  ================================================  ==========  ===========  ==========
+Step  Work                                              Ended       Wall time    R2
+                                                        (UTC)
+====  ================================================  ==========  ===========  ==========
+1     partition to first detailed route, its route      19:44:16    42.5 min     34.8 min
+      views; top synthesis beside it
+2     partition ECO, final, views, sign-off run; top    22:51:18    187.0 min    161.1 min
+      floorplan to detailed route on the route views
+3     top ECO and final stages on the final views       23:00:15    9.0 min      8.4 min
+4     top sign-off run (``-j 12``), own checks but the  23:41:35    41.3 min     40.3 min
+      top IR check beside it
+5     own check of the top IR drop                      23:44:15    2.7 min      2.0 min
+====  ================================================  ==========  ===========  ==========
+
+The partition was signed off at 20:22:07, 80.3 minutes after the start
+(R2: 70.1). Of the longer stages, the partition's detailed route took 19.2
+minutes (R2: 17.1), the top's global route stage 52.4 (39.1) and its route
+stage 115.3 (103.9); the detailed route again needed seven iterations, with
+the same marker counts as R2. The stage times are longer throughout step 2,
+where nothing but the run itself was running; what makes this machine
+slower than R2's was not measured. The GDS stream-out log again has no
+wall-time line.
 
 Run R2: release 1.0
 -------------------

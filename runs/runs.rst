@@ -8,7 +8,7 @@ Overflow is that of global placement up to T3 and of global routing from P3
 on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
-sign-off command recorded (``--record``) for the last run of each level made with it, R2 for both.
+sign-off command recorded (``--record``) for the last run of each level made with it, R2 for both; run R3 was judged against them.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -103,10 +103,19 @@ X1g   kolding_feu  GDS, sign-off    X1's trees; slew repaired  +29.7      0     
                                     second route only                                                             and record; open:
                                                                                                                   mutants, ir (tool)
 R2    both         make signoff,    clean clone of a4496fb     +29.7      0            +2.0     0         0       release 1.0 in 4 h    make_signoff,
-                   release 1.0                                                                                   06 min; partition     top_signoff
+                   release 1.0                                                                                    06 min; partition     top_signoff
                                                                                                                   SIGNOFF PASS; top
                                                                                                                   SIGNOFF OPEN:
                                                                                                                   mutants, ir (tool)
+R3    both         make signoff,    clean clone of 159d429     +29.7      0            +2.0     0         0       release 1.0 judged    make_signoff
+                   judged against   (release 1.0's design)                                                        against R2's
+                   signoff.csv                                                                                    figures in 4 h 42
+                                                                                                                  min; record passes
+                                                                                                                  at both levels;
+                                                                                                                  partition SIGNOFF
+                                                                                                                  PASS; top SIGNOFF
+                                                                                                                  OPEN: mutants, ir
+                                                                                                                  (tool)
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,

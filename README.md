@@ -17,13 +17,20 @@ Release 1.0 is commit `a4496fb`. Its `make signoff` run
 from a clean checkout, run R2 (record `runs/make_signoff.rst`), rebuilt
 both levels to GDS and ran both sign-off runs and the own checks in 4 h
 06 min on this machine (15 cores), within the six hours aimed at. The
-hand-off views of R2 are described in `doc/integration.rst`.
+hand-off views of R2 are described in `doc/integration.rst`. Run R3,
+`make signoff` on a clean clone of commit `159d429` (release 1.0's design,
+flow and sign-off configuration), judged both levels against R2's figures
+in `runs/signoff.csv` in 4 h 42 min: every figure came out equal, and the
+`record` check passed at both levels (record `runs/make_signoff.rst`).
 
-| Level | Verdict of run R2 |
+| Level | Verdict of run R3 |
 |---|---|
-| Partition `feu_channel` | SIGNOFF PASS, 27 checks; with `--release`, SIGNOFF PASS, 29 checks |
-| Top `kolding_feu` | SIGNOFF OPEN (not signed off): 26 checks pass, two open, each on a row of `signoff/pending`, none failed |
+| Partition `feu_channel` | SIGNOFF PASS, 28 checks, `record` among them |
+| Top `kolding_feu` | SIGNOFF OPEN (not signed off): 27 checks pass, `record` among them, two open, each on a row of `signoff/pending`, none failed |
 | Own checks | 14 of 14 pass |
+
+A run with `--release` on R2's partition databases (lock and record
+included) gave SIGNOFF PASS, 29 checks.
 
 The partition is signed off. The top is not: its verdict is SIGNOFF OPEN,
 on the two rows of `signoff/pending`:
@@ -40,7 +47,8 @@ on the two rows of `signoff/pending`:
   and 0.79% on VSS.
 
 The RTL is frozen at commit `beab8e4`. Every figure below is run R2's,
-made from commit `a4496fb`, unless its row names another run.
+made from commit `a4496fb`, unless its row names another run; run R3
+repeated each figure of `runs/signoff.csv`.
 
 ## Targets and results
 
