@@ -78,6 +78,9 @@ module kolding_feu_tb;
   localparam int          AMPLITUDE_STATIC  = 700;
   localparam int          AMPLITUDE_MOVING  = 450;
   localparam logic [31:0] DOPPLER_NARROW    = 32'd1000;
+  // A load written in a pair must end within this many cycles of the
+  // pair's last down sample, before the pair's first down pass can end
+  localparam int          PAIR_WRITE_LIMIT  = 3000;
   localparam int          FIELD_TOLERANCE   = 16;
 
   // Down seeds of the solver run. Lone beams get theirs 3,000 cycles
@@ -1843,21 +1846,112 @@ module kolding_feu_tb;
     expect_signature_pair(tag, !written);
     check_bench_records(label, mark);
     take_snapshot({label, " after"});
+    check_signature_counters(label, previous, records_before, unmatched_before, written ? 1 : 3,
+                             written ? 2 : 0, written ? 4 : 0);
+  endtask
+
+  // Counters after one signature pair, as increments over the snapshot
+  // taken before it, since a ring reset leaves them: each beam ends one
+  // pair with no discard, seed miss or drop and the given UNCONVERGED, and
+  // RECORDS and UNMATCHED rise by the given numbers a beam
+  function automatic void check_signature_counters(input string label, input logic [31:0] previous [LANES][8],
+                                                    input logic [31:0] records_before,
+                                                    input logic [31:0] unmatched_before, input int records,
+                                                    input int unconverged, input int unmatched);
     for (int beam = 0; beam < beam_total; beam++) begin
       expect_counter(label, "PAIRS", beam, snap_beam[beam][REG_PAIRS] - previous[beam][REG_PAIRS], 1);
       expect_counter(label, "DISCARDS", beam, snap_beam[beam][REG_DISCARDS] - previous[beam][REG_DISCARDS], 0);
       expect_counter(label, "SEED_MISSES", beam, snap_beam[beam][REG_SEED_MISSES] - previous[beam][REG_SEED_MISSES], 0);
       expect_counter(label, "DROPS", beam, snap_beam[beam][REG_DROPS] - previous[beam][REG_DROPS], 0);
       expect_counter(label, "UNCONVERGED", beam, snap_beam[beam][REG_UNCONVERGED] - previous[beam][REG_UNCONVERGED],
-                     written ? 2 : 0);
+                     unconverged);
     end
-    if (snap_records - records_before != (written ? 1 : 3) * LANES)
+    if (snap_records - records_before != records * LANES)
       fail($sformatf("%s: RECORDS rose by %0d, expected %0d", label, snap_records - records_before,
-                     (written ? 1 : 3) * LANES));
-    if (snap_unmatched - unmatched_before != (written ? 4 : 0) * LANES)
+                     records * LANES));
+    if (snap_unmatched - unmatched_before != unmatched * LANES)
       fail($sformatf("%s: UNMATCHED rose by %0d, expected %0d", label, snap_unmatched - unmatched_before,
-                     (written ? 4 : 0) * LANES));
+                     unmatched * LANES));
     check_cycle_figures(label);
+  endfunction
+
+  // A configuration written while a signature pair is in processing. The
+  // pair starts on THRESHOLD 0xFFFF and MAX_PASSES 1, and THRESHOLD 0 and
+  // MAX_PASSES 2 are written once its last down sample and seed have been
+  // presented. The partitions latch THRESHOLD and MAX_PASSES at the start
+  // of a pair (specification, section 4.3), so the pair ends as the
+  // written signature set of the reset trials: slot 0 paired, slot 2
+  // unconverged. A THRESHOLD taken in mid-pair leaves slot 0 unconverged
+  // and its record missing, and a MAX_PASSES of 2 lets slot 2 converge and
+  // pair. The next pair runs on the new set, under which no return
+  // converges, so it shows that the load reached the partitions.
+  task automatic pair_write_trial();
+    string       label;
+    longint      start;
+    longint      last_sample;
+    longint      load_end;
+    int          mark;
+    int          tag;
+    bit          seen_load;
+    logic [31:0] previous [LANES][8];
+    logic [31:0] records_before;
+    logic [31:0] unmatched_before;
+
+    ring_write(OFF_RANGE_SCALE, SCALE_RESET);
+    ring_write(OFF_VELOCITY_SCALE, SCALE_RESET);
+    ring_write(OFF_THRESHOLD, 32'hFFFF);
+    ring_write(OFF_MAX_PASSES, 32'd1);
+    ring_write(OFF_DOPPLER_LIMIT, DOPPLER_NARROW);
+    wait_status_idle("load before the pair", 200, seen_load);
+
+    label = "configuration written in a pair";
+    take_snapshot({label, " before"});
+    previous         = snap_beam;
+    records_before   = snap_records;
+    unmatched_before = snap_unmatched;
+    tag              = int'(previous[0][REG_PAIRS]) % 4;
+
+    @(negedge clk);
+    start       = clk_edges + 20;
+    last_sample = start + PAIR_SPAN - SAMPLE_SPACING;
+    clear_player();
+    add_signature_pair(start);
+    mark = received.size();
+    wait_until_cycle(last_sample + 3 * beam_total + 20);
+    ring_write(OFF_THRESHOLD, 32'd0);
+    ring_write(OFF_MAX_PASSES, 32'd2);
+    wait_status_idle({label, ": load"}, 200, seen_load);
+    load_end = clk_edges;
+    if (!seen_load)
+      fail($sformatf("%s: STATUS bit 1 never set by the writes", label));
+    $display("[%0t ps] %s: load ended %0d cycles after the last down sample", $time, label,
+             load_end - last_sample);
+    // The three up returns take at least one pass of 512 cycles and one
+    // cancellation of 516 cycles each before the first down pass starts
+    if (load_end > last_sample + PAIR_WRITE_LIMIT)
+      fail($sformatf("%s: load ended at cycle %0d, %0d cycles after the last down sample, above %0d",
+                     label, load_end, load_end - last_sample, PAIR_WRITE_LIMIT));
+    wait_records(label, mark + LANES, start + PAIR_SPAN + 15_000);
+    wait_cycles(2000);
+    expect_signature_pair(tag, 1'b0);
+    check_bench_records(label, mark);
+    take_snapshot({label, " after"});
+    check_signature_counters(label, previous, records_before, unmatched_before, 1, 2, 4);
+
+    label            = "pair after the write";
+    previous         = snap_beam;
+    records_before   = snap_records;
+    unmatched_before = snap_unmatched;
+    @(negedge clk);
+    start = clk_edges + 20;
+    clear_player();
+    add_signature_pair(start);
+    mark = received.size();
+    wait_until_cycle(start + PAIR_SPAN + 15_000);
+    if (received.size() != mark)
+      fail($sformatf("%s: %0d records, expected none", label, received.size() - mark));
+    take_snapshot({label, " after"});
+    check_signature_counters(label, previous, records_before, unmatched_before, 0, 6, 6);
   endtask
 
   task automatic test_resets();
@@ -2195,6 +2289,8 @@ module kolding_feu_tb;
     ring_read(OFF_ID, data);
     if (data != ID_VALUE)
       fail($sformatf("ID reads %h", data));
+
+    pair_write_trial();
   endtask
 
   // ================================================================
