@@ -391,14 +391,14 @@ a pair as follows.
 | Word inside the window with  | Nothing changes. The word is forwarded with its fields   | ``+test=ring``             |
 | ``ring_in_valid`` = 0        | copied.                                                  |                            |
 +------------------------------+----------------------------------------------------------+----------------------------+
-| Configuration load and the   | The partition latches THRESHOLD and MAX_PASSES at        | untested (in               |
-| start of a pair              | ``clk`` edge e0+4, where e0 is the edge at which the     | ``+test=resets`` and the   |
-|                              | pair's last down sample is presented at the top. Its     | ``pairing`` case loads     |
-|                              | inputs follow the core copy two edges late, so a load    | land before the pair)      |
-|                              | that lands in the core copy at edge e0+1 or earlier      |                            |
-|                              | applies to the pair, and a later one to the next pair. A |                            |
-|                              | load that STATUS[1] shows finished before edge e0        |                            |
-|                              | therefore applies. For a load still in progress at edge  |                            |
+| Configuration load and the   | The partition latches THRESHOLD and MAX_PASSES at        | ``+test=ring``: a load     |
+| start of a pair              | ``clk`` edge e0+4, where e0 is the edge at which the     | that ends 204 cycles       |
+|                              | pair's last down sample is presented at the top. Its     | after e0 applies to the    |
+|                              | inputs follow the core copy two edges late, so a load    | next pair. Untested near   |
+|                              | that lands in the core copy at edge e0+1 or earlier      | e0 (in ``+test=resets``    |
+|                              | applies to the pair, and a later one to the next pair. A | and the ``pairing`` case   |
+|                              | load that STATUS[1] shows finished before edge e0        | loads land before the      |
+|                              | therefore applies. For a load still in progress at edge  | pair)                      |
 |                              | e0 the order is free, and the pair uses one set or the   |                            |
 |                              | other whole.                                             |                            |
 +------------------------------+----------------------------------------------------------+----------------------------+

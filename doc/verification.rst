@@ -48,7 +48,8 @@ Run                     Checks
 ``+test=backpressure``  case ``backpressure`` with ``pt_ready`` low, toggled and random; whole
                         pairs dropped and counted when a send half is full
 ``+test=ring``          every offset, masking, read-only and unmapped offsets, forwarding at
-                        full rate, a write during a load, snapshot requests while busy
+                        full rate, a write during a load, snapshot requests while busy; a
+                        configuration written while a pair is in processing (section 2.2)
 ``+test=solver``        round-robin order of complete pairs; case ``pairing``: velocity ties,
                         pair-tag wrap, a lone pair on the beam just served, a ring reset and a
                         core reset inside the case
@@ -58,11 +59,19 @@ Run                     Checks
 ``+test=r5``            case ``r5_two_tones``: a strong and a weak return in one segment
 ======================  ==========================================================================
 
-The ten runs take 35.2 s of simulation together on the RTL (run B2, the
-sign-off command's ``rtl_simulation_s``), against a limit of 40 s. Before the
-gap tests below they took 23.8 s. The figure moves by some 20% with the load
-of the machine, since the errors run took 6.1 s before the tests were added
-and 9.4 s in run B1, in which it had not changed.
+The ten runs took 35.2 s of simulation together on the RTL in run B2 (the
+sign-off command's ``rtl_simulation_s``), within the 40 s that the command
+asks for. Before the gap tests below they took 23.8 s. The figure moves by
+some 20% with the load of the machine, since the errors run took 6.1 s before
+the tests were added and 9.4 s in run B1, in which it had not changed.
+
+On the machine of run B3, which simulates some 30 us of the design per second
+against some 47 in B2, the ten runs take more than 40 s: the command notes
+this and the bench check still passes, but gate-level and mutant runs take
+longer. In B3, with the trial of section 2.2 added, they took 55 s and 45 s
+in two runs one after the other, and the bench of B2 took 49 s between them.
+The trial adds 78 us of simulated time to ``+test=ring`` (14 us before, 92 us
+now), 4.7% more than the 1,667 us of all ten runs before it.
 
 2.1  Reset trials
 -----------------
@@ -134,6 +143,47 @@ cycle without a sample fails the pair sampled every two cycles:
   pair 4 tag 0 made 3:                ERROR pairing_tag: expected record 1b00b58ffffc20c8 is missing
   active_up toggled when idle:        ERROR pair at two cycles a sample: no record of beam 0 slots 0/0
 
+2.2  Configuration written in a pair
+------------------------------------
+
+The last trial of ``+test=ring`` writes a configuration while a signature pair
+(section 2.1) is in processing. The partitions latch THRESHOLD and MAX_PASSES
+at the start of a pair (specification, section 4.3), and a load that lands in
+the core copy after that start applies to the next pair (interface, section
+10.1). The trial runs as follows:
+
+1. THRESHOLD 0xFFFF, MAX_PASSES 1, the narrow DOPPLER_LIMIT and the reset
+   scales are written, and the bench waits until STATUS shows the load ended.
+2. A signature pair is presented. Once its last down sample and the last of
+   its down seeds have been presented, THRESHOLD 0 and MAX_PASSES 2 are
+   written. The load must end within 3,000 cycles of the last down sample,
+   before the first down pass of the pair can end, since the three up returns
+   take at least one pass of 512 cycles and one cancellation of 516 cycles
+   each. It ends after 204 cycles.
+3. The pair must give the outcome of the set latched at its start, the
+   written set of section 2.1: the slot 0 record of each beam, UNCONVERGED 2
+   and UNMATCHED 4 a beam.
+4. A second signature pair follows, on THRESHOLD 0 and MAX_PASSES 2, under
+   which no return converges: no record, UNCONVERGED 6 and UNMATCHED 6 a beam.
+   This shows that the load reached the partitions.
+
+A THRESHOLD taken in the middle of the first pair leaves slot 0 unconverged
+and its record missing, and a MAX_PASSES of 2 lets slot 2 converge and pair.
+Each check was seen failing on a bad input:
+
+::
+
+  sequencer loads its threshold outside idle    ERROR configuration written in a pair: 0 records by cycle 55253, expected 8
+  (RTL copy, feu_sequencer line 383             ERROR configuration written in a pair: UNCONVERGED_0 = 6, expected 2
+  condition inverted)                           ERROR configuration written in a pair: UNMATCHED rose by 48, expected 32
+  bench copy, load limit 100 cycles             ERROR configuration written in a pair: load ended at cycle 40353, 204 cycles
+                                                after the last down sample, above 100
+  bench copy, THRESHOLD 0xFFFF and MAX_PASSES   ERROR pair after the write: 8 records, expected none
+  1 written again in the pair                   ERROR pair after the write: UNCONVERGED_0 = 2, expected 6
+
+The RTL copy also fails ``+test=ring`` of the partition's bench runs, and
+every other run passes on it, as on the frozen RTL.
+
 3  Bench gaps
 =============
 
@@ -199,4 +249,11 @@ with its reason.
 | G13  | Samples only ever 25 cycles or one   | closed  | ``+test=errors``: a pair sampled every  |
 |      | cycle apart, so an even number of    |         | two cycles (found by the mutant probe   |
 |      | idle cycles between samples          |         | M4, ``runs/top_mutants.rst``)           |
++------+--------------------------------------+---------+-----------------------------------------+
+| G14  | A configuration written while a pair | closed  | ``+test=ring``: the pair keeps the      |
+|      | is in processing                     |         | THRESHOLD and MAX_PASSES latched at its |
+|      |                                      |         | start and the next pair takes the new   |
+|      |                                      |         | ones (section 2.2; found by a one-line  |
+|      |                                      |         | fault of the sequencer's threshold      |
+|      |                                      |         | load)                                   |
 +------+--------------------------------------+---------+-----------------------------------------+

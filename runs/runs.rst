@@ -116,6 +116,9 @@ R3    both         make signoff,    clean clone of 159d429     +29.7      0     
                                                                                                                   PASS; top SIGNOFF
                                                                                                                   OPEN: mutants, ir
                                                                                                                   (tool)
+B3    both         bench            frozen; configuration      n/a        n/a          n/a      n/a       n/a     ten runs, 55 s and    verification
+                                    written in a pair                                                             45 s, over 40 s on
+                                                                                                                  this machine
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
