@@ -1801,6 +1801,15 @@ module kolding_feu_tb;
       end
   endtask
 
+  // State of the signature pair in progress: the counters before it, its
+  // pair tag, its first cycle and the records received before it
+  logic [31:0] signature_previous [LANES][8];
+  logic [31:0] signature_records;
+  logic [31:0] signature_unmatched;
+  int          signature_tag;
+  longint      signature_start;
+  int          signature_mark;
+
   // Writes a configuration, interrupts its transfer with a reset of the
   // given kind, then checks the core copy through the records and counters
   // of one signature pair: the written set after a core reset alone, the
@@ -1808,13 +1817,7 @@ module kolding_feu_tb;
   task automatic signature_trial(input int kind, input logic [31:0] threshold, input int delay,
                                  input string label);
     int          id;
-    int          mark;
-    longint      start;
-    logic [31:0] previous [LANES][8];
-    logic [31:0] records_before;
-    logic [31:0] unmatched_before;
     bit          written;
-    int          tag;
 
     written = kind == 0;
     ring_write(OFF_RANGE_SCALE, SCALE_RESET);
@@ -1829,48 +1832,57 @@ module kolding_feu_tb;
     await_reload(label);
     read_configuration();
 
-    // Counters are compared as increments, since a ring reset leaves them
-    take_snapshot({label, " before"});
-    previous         = snap_beam;
-    records_before   = snap_records;
-    unmatched_before = snap_unmatched;
-    tag              = int'(previous[0][REG_PAIRS]) % 4;
-
-    @(negedge clk);
-    start = clk_edges + 20;
-    clear_player();
-    add_signature_pair(start);
-    mark = received.size();
-    wait_records(label, mark + (written ? 1 : 3) * LANES, start + PAIR_SPAN + 15_000);
-    wait_cycles(2000);
-    expect_signature_pair(tag, !written);
-    check_bench_records(label, mark);
-    take_snapshot({label, " after"});
-    check_signature_counters(label, previous, records_before, unmatched_before, written ? 1 : 3,
-                             written ? 2 : 0, written ? 4 : 0);
+    begin_signature_pair(label);
+    end_signature_pair(label, written);
   endtask
 
-  // Counters after one signature pair, as increments over the snapshot
-  // taken before it, since a ring reset leaves them: each beam ends one
-  // pair with no discard, seed miss or drop and the given UNCONVERGED, and
+  // Takes a snapshot and presents a signature pair 20 cycles later. The
+  // counters are compared as increments, since a ring reset leaves them.
+  task automatic begin_signature_pair(input string label);
+    take_snapshot({label, " before"});
+    signature_previous  = snap_beam;
+    signature_records   = snap_records;
+    signature_unmatched = snap_unmatched;
+    signature_tag       = int'(signature_previous[0][REG_PAIRS]) % 4;
+    @(negedge clk);
+    signature_start = clk_edges + 20;
+    clear_player();
+    add_signature_pair(signature_start);
+    signature_mark = received.size();
+  endtask
+
+  // Records and counters of the signature pair in progress under the
+  // written set (THRESHOLD 0xFFFF, MAX_PASSES 1, the narrow DOPPLER_LIMIT)
+  // or the reset values
+  task automatic end_signature_pair(input string label, input bit written);
+    wait_records(label, signature_mark + (written ? 1 : 3) * LANES, signature_start + PAIR_SPAN + 15_000);
+    wait_cycles(2000);
+    expect_signature_pair(signature_tag, !written);
+    check_bench_records(label, signature_mark);
+    take_snapshot({label, " after"});
+    check_signature_counters(label, written ? 1 : 3, written ? 2 : 0, written ? 4 : 0);
+  endtask
+
+  // Counters after the signature pair in progress: each beam ends one pair
+  // with no discard, seed miss or drop and the given UNCONVERGED, and
   // RECORDS and UNMATCHED rise by the given numbers a beam
-  function automatic void check_signature_counters(input string label, input logic [31:0] previous [LANES][8],
-                                                    input logic [31:0] records_before,
-                                                    input logic [31:0] unmatched_before, input int records,
-                                                    input int unconverged, input int unmatched);
+  function automatic void check_signature_counters(input string label, input int records, input int unconverged,
+                                                    input int unmatched);
     for (int beam = 0; beam < beam_total; beam++) begin
-      expect_counter(label, "PAIRS", beam, snap_beam[beam][REG_PAIRS] - previous[beam][REG_PAIRS], 1);
-      expect_counter(label, "DISCARDS", beam, snap_beam[beam][REG_DISCARDS] - previous[beam][REG_DISCARDS], 0);
-      expect_counter(label, "SEED_MISSES", beam, snap_beam[beam][REG_SEED_MISSES] - previous[beam][REG_SEED_MISSES], 0);
-      expect_counter(label, "DROPS", beam, snap_beam[beam][REG_DROPS] - previous[beam][REG_DROPS], 0);
-      expect_counter(label, "UNCONVERGED", beam, snap_beam[beam][REG_UNCONVERGED] - previous[beam][REG_UNCONVERGED],
-                     unconverged);
+      expect_counter(label, "PAIRS", beam, snap_beam[beam][REG_PAIRS] - signature_previous[beam][REG_PAIRS], 1);
+      expect_counter(label, "DISCARDS", beam,
+                     snap_beam[beam][REG_DISCARDS] - signature_previous[beam][REG_DISCARDS], 0);
+      expect_counter(label, "SEED_MISSES", beam,
+                     snap_beam[beam][REG_SEED_MISSES] - signature_previous[beam][REG_SEED_MISSES], 0);
+      expect_counter(label, "DROPS", beam, snap_beam[beam][REG_DROPS] - signature_previous[beam][REG_DROPS], 0);
+      expect_counter(label, "UNCONVERGED", beam,
+                     snap_beam[beam][REG_UNCONVERGED] - signature_previous[beam][REG_UNCONVERGED], unconverged);
     end
-    if (snap_records - records_before != records * LANES)
-      fail($sformatf("%s: RECORDS rose by %0d, expected %0d", label, snap_records - records_before,
+    if (snap_records - signature_records != records * LANES)
+      fail($sformatf("%s: RECORDS rose by %0d, expected %0d", label, snap_records - signature_records,
                      records * LANES));
-    if (snap_unmatched - unmatched_before != unmatched * LANES)
-      fail($sformatf("%s: UNMATCHED rose by %0d, expected %0d", label, snap_unmatched - unmatched_before,
+    if (snap_unmatched - signature_unmatched != unmatched * LANES)
+      fail($sformatf("%s: UNMATCHED rose by %0d, expected %0d", label, snap_unmatched - signature_unmatched,
                      unmatched * LANES));
     check_cycle_figures(label);
   endfunction
@@ -1886,16 +1898,10 @@ module kolding_feu_tb;
   // pair. The next pair runs on the new set, under which no return
   // converges, so it shows that the load reached the partitions.
   task automatic pair_write_trial();
-    string       label;
-    longint      start;
-    longint      last_sample;
-    longint      load_end;
-    int          mark;
-    int          tag;
-    bit          seen_load;
-    logic [31:0] previous [LANES][8];
-    logic [31:0] records_before;
-    logic [31:0] unmatched_before;
+    string  label;
+    longint last_sample;
+    longint load_end;
+    bit     seen_load;
 
     ring_write(OFF_RANGE_SCALE, SCALE_RESET);
     ring_write(OFF_VELOCITY_SCALE, SCALE_RESET);
@@ -1905,18 +1911,8 @@ module kolding_feu_tb;
     wait_status_idle("load before the pair", 200, seen_load);
 
     label = "configuration written in a pair";
-    take_snapshot({label, " before"});
-    previous         = snap_beam;
-    records_before   = snap_records;
-    unmatched_before = snap_unmatched;
-    tag              = int'(previous[0][REG_PAIRS]) % 4;
-
-    @(negedge clk);
-    start       = clk_edges + 20;
-    last_sample = start + PAIR_SPAN - SAMPLE_SPACING;
-    clear_player();
-    add_signature_pair(start);
-    mark = received.size();
+    begin_signature_pair(label);
+    last_sample = signature_start + PAIR_SPAN - SAMPLE_SPACING;
     wait_until_cycle(last_sample + 3 * beam_total + 20);
     ring_write(OFF_THRESHOLD, 32'd0);
     ring_write(OFF_MAX_PASSES, 32'd2);
@@ -1931,27 +1927,15 @@ module kolding_feu_tb;
     if (load_end > last_sample + PAIR_WRITE_LIMIT)
       fail($sformatf("%s: load ended at cycle %0d, %0d cycles after the last down sample, above %0d",
                      label, load_end, load_end - last_sample, PAIR_WRITE_LIMIT));
-    wait_records(label, mark + LANES, start + PAIR_SPAN + 15_000);
-    wait_cycles(2000);
-    expect_signature_pair(tag, 1'b0);
-    check_bench_records(label, mark);
-    take_snapshot({label, " after"});
-    check_signature_counters(label, previous, records_before, unmatched_before, 1, 2, 4);
+    end_signature_pair(label, 1'b1);
 
-    label            = "pair after the write";
-    previous         = snap_beam;
-    records_before   = snap_records;
-    unmatched_before = snap_unmatched;
-    @(negedge clk);
-    start = clk_edges + 20;
-    clear_player();
-    add_signature_pair(start);
-    mark = received.size();
-    wait_until_cycle(start + PAIR_SPAN + 15_000);
-    if (received.size() != mark)
-      fail($sformatf("%s: %0d records, expected none", label, received.size() - mark));
+    label = "pair after the write";
+    begin_signature_pair(label);
+    wait_until_cycle(signature_start + PAIR_SPAN + 15_000);
+    if (received.size() != signature_mark)
+      fail($sformatf("%s: %0d records, expected none", label, received.size() - signature_mark));
     take_snapshot({label, " after"});
-    check_signature_counters(label, previous, records_before, unmatched_before, 0, 6, 6);
+    check_signature_counters(label, 0, 6, 6);
   endtask
 
   task automatic test_resets();
