@@ -136,6 +136,14 @@ took 4 h 42 min 26 s on a machine of the same kind: step 1 42.5 minutes,
 step 2 187.0 (the top's global route stage 52.4 and route stage 115.3),
 step 3 9.0, step 4 41.3 and step 5 2.7.
 
+Run R4, ``make signoff`` with no arguments on a clean clone of commit
+``565d8b9`` (release 1.0's design and flow, with the bench's trial of a
+configuration written in a pair; record ``make_signoff``), gave the same
+verdicts as R3, with ``record`` passed at both levels and every figure
+equal to R2's. It took 4 h 35 min 20 s: step 1 51.6 minutes, step 2 179.9
+(the partition signed off after 98.2 minutes; the top's global route stage
+50.6 and route stage 105.7), step 3 7.4, step 4 34.6 and step 5 1.9.
+
 3  Own checks
 =============
 

@@ -65,13 +65,15 @@ asks for. Before the gap tests below they took 23.8 s. The figure moves by
 some 20% with the load of the machine, since the errors run took 6.1 s before
 the tests were added and 9.4 s in run B1, in which it had not changed.
 
-On the machine of run B3, which simulates some 30 us of the design per second
-against some 47 in B2, the ten runs take more than 40 s: the command notes
-this and the bench check still passes, but gate-level and mutant runs take
-longer. In B3, with the trial of section 2.2 added, they took 55 s and 45 s
-in two runs one after the other, and the bench of B2 took 49 s between them.
-The trial adds 78 us of simulated time to ``+test=ring`` (14 us before, 92 us
-now), 4.7% more than the 1,667 us of all ten runs before it.
+In run B3, with the trial of section 2.2 added, the ten runs took 55 s and
+45 s in two runs one after the other, and the bench of B2 took 49 s between
+them, on the machine of runs R3 and R4 while the first steps of a
+``make signoff`` ran beside them; they simulated some 30 us of the design per
+second, against some 47 in B2. The command notes a figure above 40 s, and
+the bench check still passes. In run R4's sign-off runs the command measured
+29.6 s for the top's ten runs and 36.4 s for the partition's nine. The trial
+adds 78 us of simulated time to ``+test=ring`` (14 us before, 92 us now),
+4.7% more than the 1,667 us of all ten runs before it.
 
 2.1  Reset trials
 -----------------
@@ -182,7 +184,9 @@ Each check was seen failing on a bad input:
   1 written again in the pair                   ERROR pair after the write: UNCONVERGED_0 = 2, expected 6
 
 The RTL copy also fails ``+test=ring`` of the partition's bench runs, and
-every other run passes on it, as on the frozen RTL.
+every other run passes on it, as on the frozen RTL. In run R4 the trial
+passed at gate level too: ``gatesim`` ran ``+test=ring`` on the synthesized
+and the final netlist of both levels from all four starts.
 
 3  Bench gaps
 =============

@@ -1,9 +1,70 @@
 make signoff from a clean checkout
 ==================================
 
-Run R3 judges release 1.0 against its recorded figures and comes first;
-run R2, the run of release 1.0, follows, then runs R1, X1 and X1g, which led
-to it.
+Run R4, on release 1.0's design with the bench's trial of a configuration
+written in a pair, comes first. Run R3 judges release 1.0 against its
+recorded figures and follows; run R2, the run of release 1.0, comes next,
+then runs R1, X1 and X1g, which led to it.
+
+Run R4: the bench's new trial through the whole flow
+----------------------------------------------------
+
+Run R4 is ``make signoff`` with no arguments on a fresh clone of commit
+``565d8b9``. Its design, flow and sign-off configuration are release 1.0's.
+The bench has one more trial in ``+test=ring``: a configuration written while
+a pair is in processing (Kolding-FEU verification, section 2.2). Each
+level's ``record`` check was judged against R2's figures in
+``runs/signoff.csv``, and nothing was written to that file. The run started
+on 2026-12-27 at 13:12:52 UTC with an empty ``build/`` folder and ended at
+17:48:12 UTC, after 4 h 35 min 20 s, within the six hours aimed at. Its
+target returned 0. A first start at 13:06 on commit ``64908f1`` was stopped
+after six minutes, when the bench's signature pair code was shared out
+into one task (``565d8b9``). The
+continuous-integration run of commit ``565d8b9`` (``.ci/run``, niced)
+shared the machine from 13:13 to 13:26, during step 1.
+
+Verdicts:
+
+- ``feu_channel``: SIGNOFF PASS, 28 checks passed. ``record`` passed, 16 of
+  16 figures within 2%. ``bench`` passed its nine runs, and ``gatesim``
+  passed them on the synthesized and the final netlist from all four
+  starts, ``+test=ring`` with the new trial among them. ``mutants``: 27 of
+  30 and 19 of 20 in control logic. Not applicable: lock (the clone has no
+  locked copy beside it), frozen, antenna, rebuilt, levels, faults.
+- ``kolding_feu``: SIGNOFF OPEN (not signed off), 27 checks passed,
+  ``record`` (17 of 17), ``bench`` (ten runs) and ``gatesim`` (20 of 20)
+  among them. It is open on its two pending rows: ``mutants`` (24 of 30
+  against 26; control 19 of 20) and ``ir`` (tool:, tried again with the
+  command's 1.6d: 2.9706% on VDD at u_channel_5 and 3.0744% on VSS at
+  u_channel_1, as in R2 and R3). None failed.
+- Own checks: 14 of 14 pass; ``top_ir_drop`` 0.85%.
+
+Every figure of ``runs/signoff.csv`` came out equal to R2's, beyond the
+file's rounding, and the top's detailed route left the same marker counts
+after each iteration (16,236, 3,343, 2,712, 154, 28, 13, 13, 0). The
+command's ``rtl_simulation_s`` was 29.6 s for the top's ten runs and 36.4 s
+for the partition's nine, within the 40 s that it asks for.
+
+====  ================================================  ==========  ===========  ==========
+Step  Work                                              Ended       Wall time    R3
+                                                        (UTC)
+====  ================================================  ==========  ===========  ==========
+1     partition to first detailed route, its route      14:04:28    51.6 min     42.5 min
+      views; top synthesis beside it
+2     partition ECO, final, views, sign-off run; top    17:04:24    179.9 min    187.0 min
+      floorplan to detailed route on the route views
+3     top ECO and final stages on the final views       17:11:45    7.4 min      9.0 min
+4     top sign-off run (``-j 12``), own checks but the  17:46:21    34.6 min     41.3 min
+      top IR check beside it
+5     own check of the top IR drop                      17:48:12    1.9 min      2.7 min
+====  ================================================  ==========  ===========  ==========
+
+The partition was signed off at 14:51:01, 98.2 minutes after the start
+(R3: 80.3). Step 1 took 9.1 minutes longer than R3's, 6.0 of them in the
+partition's detailed route (25.2 minutes against 19.2), which started after
+the continuous-integration run had ended; the cause was not measured. The
+top's global route stage took 50.6 minutes (R3: 52.4) and its route stage
+105.7 (115.3).
 
 Run R3: release 1.0 judged against its recorded figures
 -------------------------------------------------------

@@ -8,7 +8,7 @@ Overflow is that of global placement up to T3 and of global routing from P3
 on. From P3 on, WNS and hold are the sign-off command's, on extracted
 parasitics, hold over SS, TT and FF in both modes; T4 gives placement
 estimates after its clock tree. ``signoff.csv`` holds the figures that the
-sign-off command recorded (``--record``) for the last run of each level made with it, R2 for both; run R3 was judged against them.
+sign-off command recorded (``--record``) for the last run of each level made with it, R2 for both; runs R3 and R4 were judged against them.
 
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 Run   Level        Stage reached    RTL                        WNS (ps)   TNS (ps)     Hold     Overflow  DRC     Area                  Record
@@ -119,6 +119,12 @@ R3    both         make signoff,    clean clone of 159d429     +29.7      0     
 B3    both         bench            frozen; configuration      n/a        n/a          n/a      n/a       n/a     ten runs, 55 s and    verification
                                     written in a pair                                                             45 s, over 40 s on
                                                                                                                   this machine
+R4    both         make signoff,    clean clone of 565d8b9     +29.7      0            +2.0     0         0       4 h 35 min; record    make_signoff
+                   judged against   (release 1.0's design),                                                       passes at both
+                   signoff.csv      bench trial of a                                                              levels; partition
+                                    configuration written in                                                      SIGNOFF PASS; top
+                                    a pair                                                                        SIGNOFF OPEN:
+                                                                                                                  mutants, ir (tool)
 ====  ===========  ===============  =========================  =========  ===========  =======  ========  ======  ====================  ==================
 
 The placed partition (P2) is coloured by unit: bins orange, mixer blue,
@@ -176,8 +182,9 @@ longer had a failure under them and on the recorded wire length (record
 ``make_signoff``). R2 is the ``make signoff`` run of release 1.0 on a clean
 clone of commit ``a4496fb``: its WNS and hold are the top's sign-off
 figures (the partition's: +15.0 and +4.5 ps, as in R1), its DRC column
-the top's router markers (record ``make_signoff``). The picture below is
-R2's routed partition.
+the top's router markers (record ``make_signoff``). R3 and R4 are
+``make signoff`` runs judged against R2's figures, and their columns are
+taken in the same way. The picture below is R2's routed partition.
 
 .. image:: feu_channel_route.png
    :width: 250

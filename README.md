@@ -22,8 +22,12 @@ hand-off views of R2 are described in `doc/integration.rst`. Run R3,
 flow and sign-off configuration), judged both levels against R2's figures
 in `runs/signoff.csv` in 4 h 42 min: every figure came out equal, and the
 `record` check passed at both levels (record `runs/make_signoff.rst`).
+Run R4 did the same on commit `565d8b9`, release 1.0's design and flow with
+one more bench trial (a configuration written while a pair is in
+processing, Kolding-FEU verification, section 2.2), in 4 h 35 min, with the
+same verdicts and every figure again equal to R2's.
 
-| Level | Verdict of run R3 |
+| Level | Verdict of run R4 |
 |---|---|
 | Partition `feu_channel` | SIGNOFF PASS, 28 checks, `record` among them |
 | Top `kolding_feu` | SIGNOFF OPEN (not signed off): 27 checks pass, `record` among them, two open, each on a row of `signoff/pending`, none failed |
@@ -47,8 +51,8 @@ on the two rows of `signoff/pending`:
   and 0.79% on VSS.
 
 The RTL is frozen at commit `beab8e4`. Every figure below is run R2's,
-made from commit `a4496fb`, unless its row names another run; run R3
-repeated each figure of `runs/signoff.csv`.
+made from commit `a4496fb`, unless its row names another run; runs R3 and
+R4 repeated each figure of `runs/signoff.csv`.
 
 ## Targets and results
 
