@@ -182,6 +182,8 @@ Each check was seen failing on a bad input:
                                                 after the last down sample, above 100
   bench copy, THRESHOLD 0xFFFF and MAX_PASSES   ERROR pair after the write: 8 records, expected none
   1 written again in the pair                   ERROR pair after the write: UNCONVERGED_0 = 2, expected 6
+  RTL copy, pass limit compared with           ERROR configuration written in a pair: record 00a0f26ffffc1e1c is unexpected
+  cfg_max_passes instead of the latched value   (slot 2 of beam 0 paired; it also fails +test=errors)
 
 The RTL copy also fails ``+test=ring`` of the partition's bench runs, and
 every other run passes on it, as on the frozen RTL. In run R4 the trial
